@@ -1,0 +1,237 @@
+Foveated passthrough blender: plan
+==================================
+
+The blender takes the two passthrough camera streams of a mixed-reality headset, builds a three-level Gaussian
+pyramid of each frame in DRAM, and renders each eye's display image from it. The display image is warped by a per-eye
+32 x 32 mesh and foveated: full camera resolution near the gaze point, the coarser levels further out. The block is
+implemented in ASAP7 at 1.06 GHz (943 ps) as two levels. ``fpb_slice`` is a hardened partition that renders half of
+one eye's display columns, and ``fpb_top`` holds four placements of it with everything that is shared. The ports,
+registers and formats are given in the interface document.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - planned cells
+     - SRAMs
+   * - ``fpb_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 25,000 each
+     - 8 x ``fakeram_256x128``
+   * - ``fpb_top`` (own logic)
+     - one
+     - 14,000
+     - 6 x ``fakeram7_2048x39``, 2 x ``fakeram_256x128``
+   * - assembly
+     -
+     - 114,000
+     - 40
+
+Slices 0 and 1 render eye 0 (left and right half of the display columns), slices 2 and 3 eye 1. A slice learns its
+number from the tie-off input ``slice_id``, so one netlist and one layout serve all four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+   * - ``cam_rx`` (x2)
+     - top
+     - camera port, frame and line counting, frame alignment, protocol error flags
+   * - ``pyr_build`` (x2)
+     - top
+     - 5-tap binomial filter and 2:1 decimation, level 1 from level 0 and level 2 from level 1, three row-window
+       SRAMs per eye
+   * - ``axi_wr``
+     - top
+     - packs level 0, 1 and 2 pixels eight to a beat and writes them in bursts of up to 16 beats
+   * - ``axi_rd_arb``
+     - top
+     - round-robin over the slices' requests, AXI reads, mesh reads, fill broadcast
+   * - ``mesh_store``
+     - top
+     - two mesh SRAMs, written from APB, read for the slices
+   * - ``apb_regs``
+     - top
+     - APB slave on ``pclk``, configuration and status crossings
+   * - ``frame_ctl`` (x2)
+     - top
+     - per-eye frame sequencing: applies configuration and read buffer between frames, starts both slices together
+   * - ``disp_merge`` (x2)
+     - top
+     - joins the two slices of one eye into a 64-bit display stream
+   * - ``mesh_interp``
+     - slice
+     - vertical interpolation of two mesh rows once per display row, horizontal stepping, source coordinates
+   * - ``fetch_ctl``
+     - slice
+     - footprints of chunks at each level, row-run requests, fill writes into the window SRAMs
+   * - ``sampler``
+     - slice
+     - 2 x 2 neighbourhood reads and bilinear filters for levels 0, 1 and 2
+   * - ``gaze_weight``
+     - slice
+     - radial blend weights, stepped incrementally
+   * - ``collapse``
+     - slice
+     - upsample and blend, previous-row SRAMs
+   * - ``pix_out``
+     - slice
+     - output register and stall
+
+Pixel arithmetic
+----------------
+
+This section defines every output bit. The reference model in ``model/`` follows it, and so do the testbench's
+expected values. ``WB`` is ``WEIGHT_BITS`` of package ``fpb_pkg``. All divisions by powers of two are arithmetic right
+shifts, which round towards minus infinity. Each of the three channels of a pixel is computed alone, and a result is a
+10-bit channel value.
+
+Pyramid
+~~~~~~~
+
+Level 0 is the camera image, ``W0 x H0`` pixels. Level ``L + 1`` has ``W = W_L / 2`` columns and ``H = H_L / 2``
+rows. With ``p`` a pixel of level ``L``, ``clampx(n) = min(max(n, 0), W_L - 1)``, ``clampy`` alike and the taps
+``c = (1, 4, 6, 4, 1)``:
+
+* horizontal pass: ``h[r][i] = (sum over k = -2..2 of c[k+2] p[r][clampx(2i + k)]) >> 1``, a 13-bit value,
+* vertical pass: ``q[j][i] = (sum over k = -2..2 of c[k+2] h[clampy(2j + k)][i] + 64) >> 7``.
+
+The horizontal sums are what the row-window SRAMs hold, 13 bits for each channel in a 39-bit word.
+
+Source coordinates
+~~~~~~~~~~~~~~~~~~
+
+Display position ``(x, y)`` of an eye lies in mesh cell ``cx = x >> 7``, ``cy = y >> 7`` with fractions
+``fx = x & 127`` and ``fy = y & 127``. With ``V(i, j)`` the raw 16-bit ``u`` (or ``v``) of a vertex:
+
+* ``A = V(cx, cy) (128 - fy) + V(cx, cy + 1) fy``
+* ``B = V(cx + 1, cy) (128 - fy) + V(cx + 1, cy + 1) fy``
+* ``P = A (128 - fx) + B fx``, an unsigned 30-bit number in units of 2^-18 pixel, offset by 1024 pixels.
+
+At a cell edge both neighbouring cells give the same ``P``, so a row or column on a cell boundary can be computed from
+either cell. Positions up to ``x = DISP_WIDTH`` and ``y = DISP_HEIGHT`` are used, so the vertices of column and row 31
+must hold defined values.
+
+At level ``L`` the coordinate with ``WB`` fraction bits is ``s = (P >> (18 + L - WB)) - (1024 << (WB - L))``, a signed
+number. The sample's integer column is ``i = s >> WB`` and its fraction ``f = s & (2^WB - 1)``; ``v`` gives the row
+``j`` and fraction ``g`` alike. The four neighbours are columns ``clampx(i)`` and ``clampx(i + 1)`` and rows
+``clampy(j)`` and ``clampy(j + 1)`` of level ``L``.
+
+Bilinear filter
+~~~~~~~~~~~~~~~
+
+With ``n = 2^WB`` and ``p00``, ``p10``, ``p01``, ``p11`` the neighbours at (column ``i``, row ``j``), (``i + 1``,
+``j``), (``i``, ``j + 1``) and (``i + 1``, ``j + 1``):
+
+* ``top = p00 (n - f) + p10 f``
+* ``bottom = p01 (n - f) + p11 f``
+* ``S = (top (n - g) + bottom g + n^2 / 2) >> 2WB``
+
+Blend weights
+~~~~~~~~~~~~~
+
+For the gaze point ``(gx, gy)``, a radius ``R`` and a scale ``K`` (``R0, SCALE0`` for level 0 and ``R1, SCALE1`` for
+level 1), the weight at display position ``(x, y)`` is
+
+* ``d = (x - gx)^2 + (y - gy)^2``
+* ``w = min(n, ((R^2 - d) K) >> 16)`` if ``d < R^2``, else 0.
+
+Software chooses ``K = 2^(16 + WB) / (R^2 - Ri^2)`` for a weight that falls from 1 at an inner radius ``Ri`` to 0 at
+``R``.
+
+Collapse
+~~~~~~~~
+
+Level 2 is sampled at display positions ``(4a, 4b)``, level 1 at ``(2a, 2b)`` and level 0 at every pixel. The upsampled
+value of a coarse grid ``C`` with step ``2t`` at a fine position ``(t a, t b)`` is, with ``a' = a >> 1``, ``ex = a & 1``,
+``b' = b >> 1`` and ``ey = b & 1``:
+
+* ``up = (C[a'][b'] + C[a' + ex][b'] + C[a'][b' + ey] + C[a' + ex][b' + ey] + 2) >> 2``
+
+where ``C[a][b]`` is the grid value at display position ``(2t a, 2t b)``. The results are
+
+* ``C2 = S2`` at ``(4a, 4b)``,
+* ``C1 = (w1 S1 + (n - w1) up(C2) + n/2) >> WB`` at ``(2a, 2b)``, with ``w1`` at ``(2a, 2b)``,
+* ``C0 = (w0 S0 + (n - w0) up(C1) + n/2) >> WB`` at every pixel, with ``w0`` at the pixel.
+
+Where ``w0`` is 0 the result is ``up(C1)`` exactly, so ``S0`` is needed only where ``w0`` can be non-zero. The display
+pixel is ``{2'b00, R, G, B}`` of ``C0``. The grids reach one point beyond the last display column and row (position
+``DISP_WIDTH``, ``DISP_HEIGHT``), and each slice computes the coarse column on its right edge itself, so the two slices
+of an eye exchange nothing.
+
+Slice pipeline
+--------------
+
+A slice renders ``DISP_HEIGHT`` lines of ``DISP_WIDTH / 2`` pixels, starting at eye column ``X0 = slice_id[0] *
+DISP_WIDTH / 2``. Each line is a pass ``y``. In pass ``y`` the slice computes C2 row ``4 ceil(y/4)``, C1 row ``2
+ceil(y/2)`` and C0 row ``y``. The three rows lie between the same two mesh rows, because 128 is a multiple of 4; a row
+on the lower mesh edge uses that cell with ``fy = 128``, which the cell-edge rule above allows. The C2 row holds ``W/8 +
+1`` values (slice half-width ``W/2`` over 4, plus the right edge) and the C1 row ``W/4 + 1``.
+
+The previous coarse rows stand in ``u_row2`` (C2) and ``u_row1`` (C1). C1 row ``y`` is written on even passes and read
+on odd ones, where it is the upper row of ``up(C1)``. C2 row ``y`` is written on passes with ``y mod 4 = 0`` and read on
+passes with ``y mod 4`` of 1 or 2, where the C1 row lies halfway between two C2 rows. Each previous-row SRAM is
+therefore either written or read in a pass, never both.
+
+Chunks and the gaze window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line is processed in chunks of 128 pixels aligned to the mesh cells, so that the source footprint of a chunk at each
+level is a straight segment. Level 0 is fetched and sampled only for chunks in the gaze window: row ``y`` with
+``|y - gy| < R0`` and chunk columns ``[128c, 128c + 128)`` that overlap ``(gx - R0, gx + R0)`` (function
+``gaze_chunk`` of ``fpb_pkg``). Every pixel with ``w0 > 0`` lies in such a chunk. The level-0 path of the slice is
+clock gated outside the window.
+
+Windows and fetch
+~~~~~~~~~~~~~~~~~
+
+``fetch_ctl`` works at least two chunks ahead of the sampler. A second coordinate generator runs ahead and scans the
+neighbourhoods of every sample of the chunk at each level, recording for each source row the first and last column
+group needed. Each row's run of groups is requested as one or more runs of up to 16 beats (a level-0 run ends at
+group 128). The runs of a chunk are written into the chunk's slot in the window SRAMs, row after row, and the slot's
+row table gives, for each source row, its first group and the slot address of that group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - SRAMs
+     - slots
+     - one slot
+   * - level 0
+     - ``u_win0_00``, ``u_win0_01``, ``u_win0_10``, ``u_win0_11`` (row parity, column parity)
+     - 4 chunks
+     - 64 addresses in each bank: 64 beats of even rows and 64 of odd rows
+   * - level 1
+     - ``u_win1`` and ``u_win2``, address bit 7 = 0
+     - 4 chunks
+     - 32 addresses: 32 beats
+   * - level 2
+     - ``u_win1`` and ``u_win2``, address bit 7 = 1
+     - 4 chunks
+     - 32 addresses: 32 beats
+
+A level-0 beat of row ``r`` writes its even-column pixels into bank ``(r & 1, 0)`` and its odd ones into bank ``(r & 1,
+1)``, at the same address. A level-1 or level-2 beat writes pixels ``8g`` to ``8g + 3`` into ``u_win1`` and ``8g +
+4`` to ``8g + 7`` into ``u_win2``, at the same address. A chunk whose footprint at some level needs more rows or beats
+than a slot holds (16 rows in the row table) is split into halves, down to 16 pixels. Below that the sample
+coordinates are clamped into the footprint that was fetched, the chunk's pixels are not specified, and ``sts_clamp``
+is set. Meshes that magnify and tilt rows by at most 5 degrees never come near this.
+
+Fill writes have priority over sampler reads. The sampler keeps the last word read from each window SRAM for each of
+the two rows of its neighbourhood, and reads again only when the neighbourhood leaves that word. When a read that it
+needs meets a fill write, the sampler waits one cycle.
+
+Schedule
+~~~~~~~~
+
+Level 2 runs ahead of level 1 and level 1 ahead of level 0, because horizontal upsampling needs the coarse sample to
+the right. The path from a level-2 sample through both upsample-and-blend steps to the slice output is at most 13
+cycles, and the finer levels wait for it in short queues sized from it. The slice stalls as a whole when the display
+holds ``pix_ready`` low.
