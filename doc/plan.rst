@@ -235,3 +235,143 @@ Level 2 runs ahead of level 1 and level 1 ahead of level 0, because horizontal u
 the right. The path from a level-2 sample through both upsample-and-blend steps to the slice output is at most 13
 cycles, and the finer levels wait for it in short queues sized from it. The slice stalls as a whole when the display
 holds ``pix_ready`` low.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 943 ps (1.06 GHz at SS, 0.63 V, 100 C)
+     - everything but the APB slave
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - APB slave and its side of the crossings
+
+Uncertainty is 28 ps for setup and 8 ps for hold on both clocks, and the two clocks are asynchronous. Configuration
+crosses to ``clk`` as a held snapshot qualified by a synchronized toggle, and status and mesh commits cross the same
+way. Every register has a synchronous reset or none. ``rst_n`` and ``presetn`` are synchronized in their own domain
+and stretched by 16 cycles, so a reset passes every pipeline stage, and every functional clock-gate enable is forced
+on while its domain is in reset. The interface document states what a reset of each domain alone does.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Every register is
+a scan register, each chain stays in one clock domain and no chain ends on a synchronizer's first stage. Clock gates
+are ICG cells behind the wrapper ``clock_gate`` with their test enable on ``scan_en``. They gate each slice when
+rendering is off and it is idle, each slice's level-0 sampling path outside the gaze window, and each pyramid builder
+while its camera is idle.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+A slice holds eight ``fakeram_256x128`` of 16.72 x 84 um (1,404 um2 each, 11,235 um2 together) and about 3,300 um2
+of cells at 25,000 cells. At 54% utilization the core is about 26,800 um2, first taken as 182 x 147 um. The eight SRAMs
+stand in a row along the far edge, 134 um of macro width plus the pin channels between facing pairs, and the logic
+lies in the 63 um between the SRAM row and the port edge.
+
+The top is a 3:2 rectangle. The four slices form a 2 x 2 quad, 2 x 182 + 12 = 376 um wide (a 12 um plain channel
+between west and east) and 2 x 147 + 36 = 330 um tall (a 36 um spine between north and south). A west region of 130
+um holds the camera and APB logic and six ``fakeram7_2048x39`` (20.33 x 166.6 um) in two rows of three, eye 0 north
+and eye 1 south, with the two mesh SRAMs beside them. Strips of 12 um on the north and south edges and 25 um on the
+east edge give 531 x 354 um, which is 3:2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west, 130 um
+     - camera and APB pins, ``cam_rx``, ``pyr_build``, ``apb_regs``, the six row-window SRAMs, the two mesh SRAMs
+   * - north strip, 12 um
+     - AXI pins, ``axi_wr``, ``axi_rd_arb`` at the top of the plain channel
+   * - plain channel and spine
+     - the fill broadcast down the channel to one register stage at the quad centre, request and pixel buses along
+       the spine, the clock H-tree
+   * - east strip, 25 um
+     - ``disp_merge``, display pins (eye 0 north half, eye 1 south half)
+   * - south strip, 12 um
+     - clock root at the south centre, ``rst_n``, scan pins
+
+``u_slice0`` is placed north-west (R0), ``u_slice1`` north-east (MY), ``u_slice2`` south-west (MX) and ``u_slice3``
+south-east (R180), so that every slice's port edge faces the spine. The quad starts 130 um from the west edge.
+
+Keep-out
+~~~~~~~~
+
+The keep-out over the SoC's process and thermal monitor is 20 x 20 um, centred a third of the width from the west edge
+(177 um) on the horizontal midline (177 um). It spans 167 to 187 um in both axes, inside the spine (159 to 195 um)
+between ``u_slice0`` and ``u_slice2``. It holds no cells and no M1 to M6 routing, so the spine's east-west wires on those
+layers pass it on either side, and the top's M7 passes over it.
+
+Layers
+~~~~~~
+
+The slice routes on M1 to M6 and has its supply pins on M6. The top routes signals up to M7. M8 and M9 carry the top's
+power grid, which reaches the slices' M6 pins through via stacks.
+
+Clock distribution
+------------------
+
+The root enters at the south centre. A trunk of placed buffers runs north to the quad centre (318, 177 um) and an
+H-tree of matched branches feeds the four slice clock pins, which lie at the middle of each slice's port edge: 97 um
+west or east of the centre and 18 um north or south of it. The four branches have equal length and equal buffers, so
+the arrival spread at the slice pins is set by placement and extraction alone (20 ps allowed). The trunk and H-tree
+together are about 350 um of wire, which on M5 with strong buffers takes about 150 to 200 ps. Each slice builds its own
+tree once, from its clock pin, which adds 200 to 250 ps, so the insertion delay stays well inside 595 ps. The top's own
+sinks are balanced to the slices' insertion delay, which the top's tree sees as the latency of each slice clock pin.
+
+SRAM clock pins are clocked earlier than the registers that drive their inputs, by about 50 ps at SS and 30 ps at FF.
+At FF a register launches in about 45 ps and an SRAM needs 50 ps of hold plus 8 ps of uncertainty, so without the
+offset each of the 5,004 SRAM input pins of the assembly would need hold buffers. With it, hold is met by skew. The
+register-to-SRAM setup paths pay for the offset and the SRAM read paths, which start 240 ps after the edge at SS with
+the 10% derate of a typical-only view, gain it. The offset counts against the 100 ps skew target.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - display throughput
+     - 4 pixels a cycle peak, 2.51 needed
+     - 2 eyes x 3840 x 3840 x 90 Hz = 2.65 Gpx/s, which is 2.51 pixels a cycle at 1.06 GHz, or 0.63 per slice
+   * - camera intake
+     - 0.72 pixels a cycle needed, at least 1.6 available
+     - 2 x 2048 x 2048 x 90 Hz at 1.06 GHz; each port takes one beat a cycle, four in five on half the lines
+   * - DRAM writes
+     - about 0.12 beats a cycle
+     - 0.72 pixels a cycle x 1.33 (levels 1 and 2 add a third) / 8 pixels a beat
+   * - DRAM reads
+     - 0.35 to 0.75 beats a cycle, against one
+     - about 0.14 beats a pixel outside the gaze window and 0.3 inside it, for meshes that magnify and tilt rows by
+       at most 5 degrees, over four slices at 0.63 pixels a cycle each
+   * - read latency hidden
+     - two chunks ahead
+     - a read takes 120 cycles to its first beat and a chunk lasts 128 cycles at full rate, so requests for chunk
+       ``c + 2`` go out while chunk ``c`` is sampled, and four slots a level hold the chunks in flight
+   * - fill broadcast
+     - 3 cycles
+     - arbiter output register at the top of the plain channel, one stage halfway down the channel, one at the quad
+       centre, then the slices' input registers: no hop is longer than about 170 um
+   * - collapse path
+     - 13 cycles
+     - from a level-2 sample through both upsample-and-blend steps to the slice output; the finer levels wait in
+       queues sized from it
+   * - static IR drop
+     - 3% per rail
+     - shared as 1% in the slice and 2% in the top, since the drops add
+   * - SRAM power for IR
+     - 5 mW per 256 x 128, 8 mW per 2048 x 39
+     - estimates on abstract models
