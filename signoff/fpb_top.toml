@@ -1,0 +1,21 @@
+include = "signoff/fpb_top.limits.toml"
+design = "designs/fpb_top.json"
+
+[files]
+synth = "build/fpb_top/synth/fpb_top.v"
+def = "build/fpb_top/final/fpb_top.def"
+gds = "build/fpb_top/final/fpb_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fpb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fpb_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_2048x39"
