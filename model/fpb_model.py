@@ -328,23 +328,22 @@ def piece_size(levels, mesh, level, y, x_start, wb):
 
 
 def check_footprints(levels, mesh, cfg, wb):
-    """Piece sizes of every chunk of an eye, and the level-0 runs that cross group 128."""
+    """Piece sizes of every chunk of an eye at each level, and the level-0 rows whose run is split at group 128."""
     sizes = {}
-    crossings = []
+    split_rows = []
     for y in range(cfg.disp_height):
         for chunk in range(cfg.disp_width // CHUNK_PIXELS):
             x_start = chunk * CHUNK_PIXELS
             for level in range(LEVELS):
                 if level == 0 and not gaze_chunk(y, chunk, cfg.gaze, cfg.radius0):
                     continue
-                size = piece_size(levels, mesh, level, y, x_start, wb)
-                sizes[(y, chunk, level)] = size
-                if level == 0:
-                    runs = requests(footprint(levels, mesh, 0, y, x_start, x_start + CHUNK_PIXELS, wb), 0)
-                    for row, group, beats in runs:
-                        if group < LEVEL0_RUN_LIMIT_GROUP < group + beats:
-                            crossings.append((y, chunk, row, group, beats))
-    return sizes, crossings
+                sizes[(y, chunk, level)] = piece_size(levels, mesh, level, y, x_start, wb)
+            if gaze_chunk(y, chunk, cfg.gaze, cfg.radius0):
+                rows = footprint(levels, mesh, 0, y, x_start, x_start + CHUNK_PIXELS, wb)
+                for row, (first, last) in sorted(rows.items()):
+                    if first < LEVEL0_RUN_LIMIT_GROUP <= last:
+                        split_rows.append((y, chunk, row))
+    return sizes, split_rows
 
 
 # case files
