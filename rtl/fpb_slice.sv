@@ -46,4 +46,155 @@ module fpb_slice
   output logic                         sts_clamp
 );
 
+  logic         gated_clk;
+  logic         slice_enable;
+
+  logic         fill_valid_q;
+  logic [3:0]   fill_tag_q;
+  logic [255:0] fill_data_q;
+  logic         fill_last_q;
+  logic         fill_err_q;
+
+  logic         s2_valid;
+  logic         s2_ready;
+  logic [29:0]  s2_data;
+  logic         s2_last;
+  logic         s1_valid;
+  logic         s1_ready;
+  logic [29:0]  s1_data;
+  logic         s1_last;
+  logic         s0_valid;
+  logic         s0_ready;
+  logic [29:0]  s0_data;
+  logic         s0_last;
+
+  logic         src_busy;
+  logic         src_reads_pending;
+  logic         src_read_err;
+  logic         src_clamp;
+  logic         mix_busy;
+
+  // fill input register, on the free-running clock because fill has no ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid_q <= 1'b0;
+    end
+    else begin
+      fill_valid_q <= fill_valid;
+    end
+    fill_tag_q <= fill_tag;
+    fill_data_q <= fill_data;
+    fill_last_q <= fill_last;
+    fill_err_q <= fill_err;
+  end
+
+  // slice clock gate
+  // The gate is forced open in reset so that every register of the slice sees the reset edges.
+  assign slice_enable = cfg_enable | cfg_start | mix_busy | src_busy | src_reads_pending | ~rst_n;
+
+  clock_gate u_cg_slice (
+    .clk         (clk),
+    .enable      (slice_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sts_idle <= 1'b0;
+      sts_read_err <= 1'b0;
+      sts_clamp <= 1'b0;
+    end
+    else begin
+      sts_idle <= ~(cfg_start | mix_busy | src_busy | src_reads_pending);
+      if (cfg_start) begin
+        sts_read_err <= 1'b0;
+        sts_clamp <= 1'b0;
+      end
+      else begin
+        sts_read_err <= sts_read_err | src_read_err;
+        sts_clamp <= sts_clamp | src_clamp;
+      end
+    end
+  end
+
+  // scan is stitched in the layout
+  assign scan_out = '0;
+
+  slice_src u_src (
+    .clk            (gated_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .slice_id       (slice_id),
+    .start          (cfg_start),
+    .cfg_disp_width (cfg_disp_width),
+    .cfg_disp_height(cfg_disp_height),
+    .cfg_src_width  (cfg_src_width),
+    .cfg_src_height (cfg_src_height),
+    .cfg_gaze_x     (cfg_gaze_x),
+    .cfg_gaze_y     (cfg_gaze_y),
+    .cfg_radius0    (cfg_radius0),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_level      (req_level),
+    .req_row        (req_row),
+    .req_group      (req_group),
+    .req_len        (req_len),
+    .fill_valid     (fill_valid_q),
+    .fill_tag       (fill_tag_q),
+    .fill_data      (fill_data_q),
+    .fill_last      (fill_last_q),
+    .fill_err       (fill_err_q),
+    .s2_valid       (s2_valid),
+    .s2_ready       (s2_ready),
+    .s2_data        (s2_data),
+    .s2_last        (s2_last),
+    .s1_valid       (s1_valid),
+    .s1_ready       (s1_ready),
+    .s1_data        (s1_data),
+    .s1_last        (s1_last),
+    .s0_valid       (s0_valid),
+    .s0_ready       (s0_ready),
+    .s0_data        (s0_data),
+    .s0_last        (s0_last),
+    .busy           (src_busy),
+    .reads_pending  (src_reads_pending),
+    .read_err       (src_read_err),
+    .clamp          (src_clamp)
+  );
+
+  collapse u_collapse (
+    .clk            (gated_clk),
+    .rst_n          (rst_n),
+    .start          (cfg_start),
+    .half           (slice_id[0]),
+    .cfg_disp_width (cfg_disp_width),
+    .cfg_disp_height(cfg_disp_height),
+    .cfg_gaze_x     (cfg_gaze_x),
+    .cfg_gaze_y     (cfg_gaze_y),
+    .cfg_radius0    (cfg_radius0),
+    .cfg_radius1    (cfg_radius1),
+    .cfg_scale0     (cfg_scale0),
+    .cfg_scale1     (cfg_scale1),
+    .s2_valid       (s2_valid),
+    .s2_ready       (s2_ready),
+    .s2_data        (s2_data),
+    .s2_last        (s2_last),
+    .s1_valid       (s1_valid),
+    .s1_ready       (s1_ready),
+    .s1_data        (s1_data),
+    .s1_last        (s1_last),
+    .s0_valid       (s0_valid),
+    .s0_ready       (s0_ready),
+    .s0_data        (s0_data),
+    .s0_last        (s0_last),
+    .pix_valid      (pix_valid),
+    .pix_ready      (pix_ready),
+    .pix_data       (pix_data),
+    .pix_sof        (pix_sof),
+    .pix_eol        (pix_eol),
+    .busy           (mix_busy)
+  );
+
 endmodule
