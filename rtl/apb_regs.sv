@@ -1,0 +1,282 @@
+module apb_regs (
+  input  logic         pclk,
+  input  logic         rst_n,
+  input  logic         main_rst_n,
+  output logic         main_reset,
+
+  input  logic         apb_psel,
+  input  logic         apb_penable,
+  input  logic         apb_pwrite,
+  input  logic [11:0]  apb_paddr,
+  input  logic [31:0]  apb_pwdata,
+  output logic [31:0]  apb_prdata,
+  output logic         apb_pready,
+  output logic         apb_pslverr,
+
+  output logic [3:0]   ctrl,
+  output logic [11:0]  cam_width,
+  output logic [11:0]  cam_height,
+  output logic [11:0]  disp_width,
+  output logic [11:0]  disp_height,
+  output logic [11:0]  gaze0_x,
+  output logic [11:0]  gaze0_y,
+  output logic [11:0]  gaze1_x,
+  output logic [11:0]  gaze1_y,
+  output logic [11:0]  radius0,
+  output logic [11:0]  radius1,
+  output logic [15:0]  scale0,
+  output logic [15:0]  scale1,
+  output logic [5:0][27:0] buf_base,
+  output logic [7:0]   buf_sel,
+  output logic         config_start,
+  input  logic         config_idle,
+
+  input  logic [1:0]   status_mesh_ready,
+  input  logic [1:0]   status_rend_active,
+  input  logic [1:0]   status_cam_active,
+  input  logic [7:0]   status_buf_active,
+  input  logic [31:0]  status_frames,
+  input  logic [6:0]   error_set,
+
+  output logic         commit_start,
+  output logic [136:0] commit_data,
+  input  logic         commit_idle,
+  input  logic         commit_done,
+  input  logic         commit_ok
+);
+
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_CTRL       = 12'h004;
+  localparam logic [11:0] ADDR_STATUS     = 12'h008;
+  localparam logic [11:0] ADDR_ERR        = 12'h00C;
+  localparam logic [11:0] ADDR_CAM_SIZE   = 12'h010;
+  localparam logic [11:0] ADDR_DISP_SIZE  = 12'h014;
+  localparam logic [11:0] ADDR_GAZE0      = 12'h018;
+  localparam logic [11:0] ADDR_GAZE1      = 12'h01C;
+  localparam logic [11:0] ADDR_RADIUS     = 12'h020;
+  localparam logic [11:0] ADDR_SCALE      = 12'h024;
+  localparam logic [11:0] ADDR_BUF_BASE0  = 12'h030;
+  localparam logic [11:0] ADDR_BUF_BASE5  = 12'h044;
+  localparam logic [11:0] ADDR_BUF_SEL    = 12'h048;
+  localparam logic [11:0] ADDR_BUF_ACTIVE = 12'h04C;
+  localparam logic [11:0] ADDR_FRAMES     = 12'h050;
+  localparam logic [11:0] ADDR_MESH_ADDR  = 12'h060;
+  localparam logic [11:0] ADDR_MESH_DATA0 = 12'h064;
+  localparam logic [11:0] ADDR_MESH_DATA3 = 12'h070;
+  localparam logic [31:0] BLOCK_ID        = 32'h4650_4231;
+
+  logic             main_rst_n_sync;
+  logic             main_reset_last;
+  logic             main_release;
+  logic             access;
+  logic             write;
+  logic             mapped;
+  logic             buf_base_hit;
+  logic             mesh_data_hit;
+  logic [2:0]       buf_base_index;
+  logic [1:0]       mesh_data_index;
+  logic             config_write;
+  logic             dirty;
+  logic             config_busy;
+  logic [6:0]       errors;
+  logic [6:0]       errors_clear;
+  logic [8:0]       mesh_addr;
+  logic [3:0][31:0] mesh_data;
+  logic             commit_access;
+  logic             commit_pending;
+  logic             commit_refused;
+  logic             commit_finished;
+  logic             commit_accepted;
+  logic [31:0]      read_data;
+
+  // main-domain reset as seen from the apb side
+  sync_2ff u_main_reset_sync (
+    .clk      (pclk),
+    .async_in (main_rst_n),
+    .sync_out (main_rst_n_sync)
+  );
+
+  assign main_reset = !main_rst_n_sync;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      main_reset_last <= 1'b1;
+    end
+    else begin
+      main_reset_last <= main_reset;
+    end
+  end
+
+  assign main_release = main_reset_last && !main_reset;
+
+  // address decode
+  assign access = apb_psel && apb_penable;
+  assign buf_base_hit = apb_paddr >= ADDR_BUF_BASE0 && apb_paddr <= ADDR_BUF_BASE5 && apb_paddr[1:0] == 2'b00;
+  assign mesh_data_hit = apb_paddr >= ADDR_MESH_DATA0 && apb_paddr <= ADDR_MESH_DATA3 && apb_paddr[1:0] == 2'b00;
+  assign buf_base_index = 3'((apb_paddr - ADDR_BUF_BASE0) >> 2);
+  assign mesh_data_index = 2'((apb_paddr - ADDR_MESH_DATA0) >> 2);
+  assign config_busy = dirty || !config_idle;
+
+  always_comb begin
+    mapped = 1'b1;
+    read_data = '0;
+    case (apb_paddr)
+      ADDR_ID:         read_data = BLOCK_ID;
+      ADDR_CTRL:       read_data = {28'd0, ctrl};
+      ADDR_STATUS:     read_data = {24'd0, status_mesh_ready, status_rend_active, status_cam_active,
+                                    config_busy, main_reset};
+      ADDR_ERR:        read_data = {25'd0, errors};
+      ADDR_CAM_SIZE:   read_data = {4'd0, cam_height, 4'd0, cam_width};
+      ADDR_DISP_SIZE:  read_data = {4'd0, disp_height, 4'd0, disp_width};
+      ADDR_GAZE0:      read_data = {4'd0, gaze0_y, 4'd0, gaze0_x};
+      ADDR_GAZE1:      read_data = {4'd0, gaze1_y, 4'd0, gaze1_x};
+      ADDR_RADIUS:     read_data = {4'd0, radius1, 4'd0, radius0};
+      ADDR_SCALE:      read_data = {scale1, scale0};
+      ADDR_BUF_SEL:    read_data = {24'd0, buf_sel};
+      ADDR_BUF_ACTIVE: read_data = {24'd0, status_buf_active};
+      ADDR_FRAMES:     read_data = status_frames;
+      ADDR_MESH_ADDR:  read_data = {23'd0, mesh_addr};
+      default: begin
+        if (buf_base_hit) begin
+          read_data = {4'd0, buf_base[buf_base_index]};
+        end
+        else if (mesh_data_hit) begin
+          read_data = mesh_data[mesh_data_index];
+        end
+        else begin
+          mapped = 1'b0;
+        end
+      end
+    endcase
+  end
+
+  // mesh word commit
+  assign commit_access = access && apb_pwrite && apb_paddr == ADDR_MESH_DATA3;
+  assign commit_refused = commit_access && !commit_pending && (main_reset || !status_mesh_ready[mesh_addr[8]]);
+  assign commit_start = commit_access && !commit_pending && !commit_refused;
+  assign commit_finished = commit_pending && commit_done;
+  assign commit_accepted = commit_finished && commit_ok;
+  assign commit_data = {mesh_addr, apb_pwdata, mesh_data[2], mesh_data[1], mesh_data[0]};
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      commit_pending <= 1'b0;
+    end
+    else if (commit_start && commit_idle) begin
+      commit_pending <= 1'b1;
+    end
+    else if (commit_done) begin
+      commit_pending <= 1'b0;
+    end
+  end
+
+  // response
+  assign apb_pready = rst_n && (!commit_access || commit_refused || commit_finished);
+  assign apb_pslverr = access && apb_pready && (!mapped || commit_refused || (commit_finished && !commit_ok));
+  assign apb_prdata = read_data;
+  assign write = access && apb_pwrite && apb_pready && !commit_access;
+
+  // registers
+  assign config_write = write && (apb_paddr == ADDR_CTRL || apb_paddr == ADDR_CAM_SIZE ||
+                                  apb_paddr == ADDR_DISP_SIZE || apb_paddr == ADDR_GAZE0 ||
+                                  apb_paddr == ADDR_GAZE1 || apb_paddr == ADDR_RADIUS ||
+                                  apb_paddr == ADDR_SCALE || apb_paddr == ADDR_BUF_SEL || buf_base_hit);
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      ctrl <= '0;
+      cam_width <= 12'h800;
+      cam_height <= 12'h800;
+      disp_width <= 12'hF00;
+      disp_height <= 12'hF00;
+      gaze0_x <= 12'h780;
+      gaze0_y <= 12'h780;
+      gaze1_x <= 12'h780;
+      gaze1_y <= 12'h780;
+      radius0 <= 12'h100;
+      radius1 <= 12'h200;
+      scale0 <= '0;
+      scale1 <= '0;
+      buf_base <= '0;
+      buf_sel <= '0;
+      mesh_addr <= '0;
+      mesh_data <= '0;
+    end
+    else if (write) begin
+      case (apb_paddr)
+        ADDR_CTRL: begin
+          ctrl <= apb_pwdata[3:0];
+        end
+        ADDR_CAM_SIZE: begin
+          cam_width <= apb_pwdata[11:0];
+          cam_height <= apb_pwdata[27:16];
+        end
+        ADDR_DISP_SIZE: begin
+          disp_width <= apb_pwdata[11:0];
+          disp_height <= apb_pwdata[27:16];
+        end
+        ADDR_GAZE0: begin
+          gaze0_x <= apb_pwdata[11:0];
+          gaze0_y <= apb_pwdata[27:16];
+        end
+        ADDR_GAZE1: begin
+          gaze1_x <= apb_pwdata[11:0];
+          gaze1_y <= apb_pwdata[27:16];
+        end
+        ADDR_RADIUS: begin
+          radius0 <= apb_pwdata[11:0];
+          radius1 <= apb_pwdata[27:16];
+        end
+        ADDR_SCALE: begin
+          scale0 <= apb_pwdata[15:0];
+          scale1 <= apb_pwdata[31:16];
+        end
+        ADDR_BUF_SEL: begin
+          for (int i = 0; i < 4; i++) begin
+            buf_sel[2*i +: 2] <= apb_pwdata[2*i +: 2] == 2'd3 ? 2'd2 : apb_pwdata[2*i +: 2];
+          end
+        end
+        ADDR_MESH_ADDR: begin
+          mesh_addr <= apb_pwdata[8:0];
+        end
+        default: begin
+          if (buf_base_hit) begin
+            buf_base[buf_base_index] <= apb_pwdata[27:0];
+          end
+          if (mesh_data_hit) begin
+            mesh_data[mesh_data_index] <= apb_pwdata;
+          end
+        end
+      endcase
+    end
+    else if (commit_accepted) begin
+      mesh_data[3] <= apb_pwdata;
+      mesh_addr[7:0] <= mesh_addr[7:0] + 8'd1;
+    end
+  end
+
+  // error flags, set wins over clear
+  assign errors_clear = write && apb_paddr == ADDR_ERR ? apb_pwdata[6:0] : 7'd0;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      errors <= '0;
+    end
+    else begin
+      errors <= (errors & ~errors_clear) | error_set;
+    end
+  end
+
+  // configuration transfer, repeated after every reset of the main domain
+  assign config_start = dirty && !main_reset;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      dirty <= 1'b1;
+    end
+    else begin
+      dirty <= config_write || main_release || (dirty && !(config_start && config_idle));
+    end
+  end
+
+endmodule
