@@ -64,6 +64,9 @@ module apb_regs (
   localparam logic [11:0] ADDR_MESH_DATA0 = 12'h064;
   localparam logic [11:0] ADDR_MESH_DATA3 = 12'h070;
   localparam logic [31:0] BLOCK_ID        = 32'h4650_4231;
+  localparam logic [1:0]  COMMIT_IDLE     = 2'd0;
+  localparam logic [1:0]  COMMIT_STORED   = 2'd1;
+  localparam logic [1:0]  COMMIT_SENT     = 2'd2;
 
   logic             main_rst_n_sync;
   logic             main_reset_last;
@@ -83,7 +86,8 @@ module apb_regs (
   logic [8:0]       mesh_addr;
   logic [3:0][31:0] mesh_data;
   logic             commit_access;
-  logic             commit_pending;
+  logic [1:0]       commit_state;
+  logic             commit_store;
   logic             commit_refused;
   logic             commit_finished;
   logic             commit_accepted;
@@ -150,23 +154,38 @@ module apb_regs (
     endcase
   end
 
-  // mesh word commit
+  // mesh word commit: store the last word, send the four from their registers, wait for the answer
   assign commit_access = access && apb_pwrite && apb_paddr == ADDR_MESH_DATA3;
-  assign commit_refused = commit_access && !commit_pending && (main_reset || !status_mesh_ready[mesh_addr[8]]);
-  assign commit_start = commit_access && !commit_pending && !commit_refused;
-  assign commit_finished = commit_pending && commit_done;
+  assign commit_refused = commit_access && commit_state == COMMIT_IDLE &&
+                          (main_reset || !status_mesh_ready[mesh_addr[8]]);
+  assign commit_store = commit_access && commit_state == COMMIT_IDLE && !commit_refused;
+  assign commit_start = commit_state == COMMIT_STORED;
+  assign commit_finished = commit_state == COMMIT_SENT && commit_done;
   assign commit_accepted = commit_finished && commit_ok;
-  assign commit_data = {mesh_addr, apb_pwdata, mesh_data[2], mesh_data[1], mesh_data[0]};
+  assign commit_data = {mesh_addr, mesh_data[3], mesh_data[2], mesh_data[1], mesh_data[0]};
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      commit_pending <= 1'b0;
+      commit_state <= COMMIT_IDLE;
     end
-    else if (commit_start && commit_idle) begin
-      commit_pending <= 1'b1;
-    end
-    else if (commit_done) begin
-      commit_pending <= 1'b0;
+    else begin
+      case (commit_state)
+        COMMIT_IDLE: begin
+          if (commit_store) begin
+            commit_state <= COMMIT_STORED;
+          end
+        end
+        COMMIT_STORED: begin
+          if (commit_idle) begin
+            commit_state <= COMMIT_SENT;
+          end
+        end
+        default: begin
+          if (commit_done) begin
+            commit_state <= COMMIT_IDLE;
+          end
+        end
+      endcase
     end
   end
 
@@ -249,8 +268,10 @@ module apb_regs (
         end
       endcase
     end
-    else if (commit_accepted) begin
+    else if (commit_store) begin
       mesh_data[3] <= apb_pwdata;
+    end
+    else if (commit_accepted) begin
       mesh_addr[7:0] <= mesh_addr[7:0] + 8'd1;
     end
   end

@@ -169,10 +169,12 @@ module axi_rd_arb
     end
   end
 
+  // a run stays within one row of its level, so row and group fields never
+  // overlap and are joined without a carry
   always_comb begin
     case (grant_level)
-      LEVEL1:  offset = LEVEL1_BASE + {2'd0, grant_row, 12'd0} + {12'd0, grant_group, 5'd0};
-      LEVEL2:  offset = LEVEL2_BASE + {3'd0, grant_row, 11'd0} + {12'd0, grant_group, 5'd0};
+      LEVEL1:  offset = LEVEL1_BASE | {2'd0, grant_row, grant_group[6:0], 5'd0};
+      LEVEL2:  offset = LEVEL2_BASE | {3'd0, grant_row, grant_group[5:0], 5'd0};
       default: offset = {1'b0, grant_row, grant_group, 5'd0};
     endcase
   end

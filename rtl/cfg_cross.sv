@@ -34,17 +34,20 @@ module cfg_cross (
   output logic [11:0]      radius1,
   output logic [15:0]      scale0,
   output logic [15:0]      scale1,
-  output logic [5:0][27:0] buf_base,
   output logic [7:0]       buf_sel,
   output logic [27:0]      wr_base0,
-  output logic [27:0]      wr_base1
+  output logic [27:0]      rd_base0,
+  output logic [27:0]      wr_base1,
+  output logic [27:0]      rd_base1
 );
 
-  localparam int WIDTH = 4 + 10 * 12 + 2 * 16 + 6 * 28 + 8;
+  localparam int WIDTH = 4 + 10 * 12 + 2 * 16 + 4 * 28 + 8;
 
   logic [WIDTH-1:0]  send_data;
   logic [WIDTH-1:0]  recv_data;
   logic              recv_valid;
+  logic              update;
+  logic [3:0][27:0]  apb_base;
   logic [3:0]        next_ctrl;
   logic [11:0]       next_cam_width;
   logic [11:0]       next_cam_height;
@@ -58,12 +61,19 @@ module cfg_cross (
   logic [11:0]       next_radius1;
   logic [15:0]       next_scale0;
   logic [15:0]       next_scale1;
-  logic [5:0][27:0]  next_buf_base;
+  logic [3:0][27:0]  next_base;
   logic [7:0]        next_buf_sel;
+
+  // the selected buffer bases of each eye, in the order of the BUF_SEL fields
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      apb_base[i] = apb_buf_base[3 * (i / 2) + int'(apb_buf_sel[2*i +: 2])];
+    end
+  end
 
   assign send_data = {apb_ctrl, apb_cam_width, apb_cam_height, apb_disp_width, apb_disp_height,
                       apb_gaze0_x, apb_gaze0_y, apb_gaze1_x, apb_gaze1_y, apb_radius0, apb_radius1,
-                      apb_scale0, apb_scale1, apb_buf_base, apb_buf_sel};
+                      apb_scale0, apb_scale1, apb_base, apb_buf_sel};
 
   request_cross #(
     .WIDTH (WIDTH)
@@ -81,7 +91,18 @@ module cfg_cross (
 
   assign {next_ctrl, next_cam_width, next_cam_height, next_disp_width, next_disp_height,
           next_gaze0_x, next_gaze0_y, next_gaze1_x, next_gaze1_y, next_radius0, next_radius1,
-          next_scale0, next_scale1, next_buf_base, next_buf_sel} = recv_data;
+          next_scale0, next_scale1, next_base, next_buf_sel} = recv_data;
+
+  // the data stays held until the acknowledge has crossed back, so the copy is
+  // taken a cycle after the request is seen
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update <= 1'b0;
+    end
+    else begin
+      update <= recv_valid;
+    end
+  end
 
   // main-domain copy, reset to the register defaults
   always_ff @(posedge clk) begin
@@ -99,12 +120,13 @@ module cfg_cross (
       radius1 <= 12'h200;
       scale0 <= '0;
       scale1 <= '0;
-      buf_base <= '0;
       buf_sel <= '0;
       wr_base0 <= '0;
+      rd_base0 <= '0;
       wr_base1 <= '0;
+      rd_base1 <= '0;
     end
-    else if (recv_valid) begin
+    else if (update) begin
       ctrl <= next_ctrl;
       cam_width <= next_cam_width;
       cam_height <= next_cam_height;
@@ -118,10 +140,11 @@ module cfg_cross (
       radius1 <= next_radius1;
       scale0 <= next_scale0;
       scale1 <= next_scale1;
-      buf_base <= next_buf_base;
       buf_sel <= next_buf_sel;
-      wr_base0 <= next_buf_base[next_buf_sel[1:0]];
-      wr_base1 <= next_buf_base[3 + next_buf_sel[5:4]];
+      wr_base0 <= next_base[0];
+      rd_base0 <= next_base[1];
+      wr_base1 <= next_base[2];
+      rd_base1 <= next_base[3];
     end
   end
 

@@ -130,10 +130,11 @@ module fpb_top
   logic [11:0]       radius1;
   logic [15:0]       scale0;
   logic [15:0]       scale1;
-  logic [5:0][27:0]  buf_base;
   logic [7:0]        buf_sel;
   logic [27:0]       wr_base0;
+  logic [27:0]       rd_base0;
   logic [27:0]       wr_base1;
+  logic [27:0]       rd_base1;
 
   logic [1:0]        wr_active_sel0;
   logic [1:0]        wr_active_sel1;
@@ -297,10 +298,11 @@ module fpb_top
     .radius1         (radius1),
     .scale0          (scale0),
     .scale1          (scale1),
-    .buf_base        (buf_base),
     .buf_sel         (buf_sel),
     .wr_base0        (wr_base0),
-    .wr_base1        (wr_base1)
+    .rd_base0        (rd_base0),
+    .wr_base1        (wr_base1),
+    .rd_base1        (rd_base1)
   );
 
   status_gather u_status (
@@ -336,7 +338,8 @@ module fpb_top
   );
 
   request_cross #(
-    .WIDTH (137)
+    .WIDTH (137),
+    .HOLD  (1'b0)
   ) u_commit_cross (
     .send_clk   (pclk),
     .send_rst_n (apb_rst_n),
@@ -500,7 +503,7 @@ module fpb_top
     .radius1         (radius1),
     .scale0          (scale0),
     .scale1          (scale1),
-    .buf_base        (buf_base[2:0]),
+    .rd_base_next    (rd_base0),
     .rd_sel          (buf_sel[3:2]),
     .slice_idle      (sts_idle[1:0]),
     .line_sent       (eye_line_sent[0]),
@@ -537,7 +540,7 @@ module fpb_top
     .radius1         (radius1),
     .scale0          (scale0),
     .scale1          (scale1),
-    .buf_base        (buf_base[5:3]),
+    .rd_base_next    (rd_base1),
     .rd_sel          (buf_sel[7:6]),
     .slice_idle      (sts_idle[3:2]),
     .line_sent       (eye_line_sent[1]),

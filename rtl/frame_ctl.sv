@@ -13,7 +13,7 @@ module frame_ctl (
   input  logic [11:0] radius1,
   input  logic [15:0] scale0,
   input  logic [15:0] scale1,
-  input  logic [2:0][27:0] buf_base,
+  input  logic [27:0] rd_base_next,
   input  logic [1:0]  rd_sel,
 
   input  logic [1:0]  slice_idle,
@@ -119,7 +119,7 @@ module frame_ctl (
       cfg_radius1 <= radius1;
       cfg_scale0 <= scale0;
       cfg_scale1 <= scale1;
-      rd_base <= buf_base[rd_sel];
+      rd_base <= rd_base_next;
       rd_active <= rd_sel;
     end
   end

@@ -1,5 +1,6 @@
 module request_cross #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit HOLD = 1
 ) (
   input  logic             send_clk,
   input  logic             send_rst_n,
@@ -49,11 +50,17 @@ module request_cross #(
     end
   end
 
-  // held from launch until the request has returned to zero, so it needs no reset
-  always_ff @(posedge send_clk) begin
-    if (launch) begin
-      hold <= send_data;
+  // held from launch until the request has returned to zero, so it needs no reset;
+  // without HOLD the sender keeps send_data in registers while its request is up
+  if (HOLD) begin : g_hold
+    always_ff @(posedge send_clk) begin
+      if (launch) begin
+        hold <= send_data;
+      end
     end
+  end
+  else begin : g_direct
+    assign hold = send_data;
   end
 
   // receive side: the acknowledge follows the request in reset too, so a request
