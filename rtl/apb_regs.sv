@@ -88,6 +88,7 @@ module apb_regs (
   logic             commit_access;
   logic [1:0]       commit_state;
   logic             commit_store;
+  logic             commit_send;
   logic             commit_refused;
   logic             commit_finished;
   logic             commit_accepted;
@@ -154,12 +155,14 @@ module apb_regs (
     endcase
   end
 
-  // mesh word commit: store the last word, send the four from their registers, wait for the answer
+  // mesh word commit: store the last word, send the four from their registers and wait for
+  // the answer; MESH_DATA3 takes the written value even when the commit is refused
   assign commit_access = access && apb_pwrite && apb_paddr == ADDR_MESH_DATA3;
   assign commit_refused = commit_access && commit_state == COMMIT_IDLE &&
                           (main_reset || !status_mesh_ready[mesh_addr[8]]);
-  assign commit_store = commit_access && commit_state == COMMIT_IDLE && !commit_refused;
+  assign commit_store = commit_access && commit_state == COMMIT_IDLE;
   assign commit_start = commit_state == COMMIT_STORED;
+  assign commit_send = commit_store && !commit_refused;
   assign commit_finished = commit_state == COMMIT_SENT && commit_done;
   assign commit_accepted = commit_finished && commit_ok;
   assign commit_data = {mesh_addr, mesh_data[3], mesh_data[2], mesh_data[1], mesh_data[0]};
@@ -171,7 +174,7 @@ module apb_regs (
     else begin
       case (commit_state)
         COMMIT_IDLE: begin
-          if (commit_store) begin
+          if (commit_send) begin
             commit_state <= COMMIT_STORED;
           end
         end

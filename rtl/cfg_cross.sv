@@ -75,7 +75,7 @@ module cfg_cross (
                       apb_gaze0_x, apb_gaze0_y, apb_gaze1_x, apb_gaze1_y, apb_radius0, apb_radius1,
                       apb_scale0, apb_scale1, apb_base, apb_buf_sel};
 
-  request_cross #(
+  toggle_cross #(
     .WIDTH (WIDTH)
   ) u_cross (
     .send_clk   (pclk),
@@ -83,7 +83,6 @@ module cfg_cross (
     .send_start (send_start),
     .send_data  (send_data),
     .send_idle  (send_idle),
-    .send_done  (),
     .recv_clk   (clk),
     .recv_valid (recv_valid),
     .recv_data  (recv_data)
