@@ -1,0 +1,24 @@
+SYNTH_EXE ?= gatesyn
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+EQUIV_EXE ?= eqcheck
+SIM_EXE ?= poppy
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# synthesis: $(call synthesize,TOP,SOURCES,SDC,OUT,BLACKBOXES,LIBERTY,LEF)
+define synthesize
+mkdir -p $(4)
+SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_BLACKBOXES='$(5)' \
+  SYNTH_LIBERTY='$(6)' SYNTH_LEF='$(7)' SYNTH_LIBRARY_DIR=rtl SYNTH_DONT_USE='$(ASAP7_DONT_USE)' \
+  SYNTH_THREADS=$(THREADS) $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(4)/synth.log 2>&1 \
+  || { tail -20 $(4)/synth.log; exit 1; }
+grep -E '^(Note|Warning).*FLOW-04[0-2]' $(4)/synth.log || true
+endef
+
+# the layout tool runs the stock flow and our own scripts
+ORFS_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
+layout = $(LAYOUT_EXE) -exit -no_splash
+
+# equivalence of a layout's netlist with the RTL, with scan_en held at 0:
+# $(call equivalence,TOP,NETLIST,STAGES,WORK,SOURCES,LIBERTY)
+equivalence = EQUIV_LIBERTY='$(6)' EQUIV_THREADS=$(THREADS) $(TOOLS_DIR)/equiv.sh $(1) $(2) $(3) $(4) $(5)
