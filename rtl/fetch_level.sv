@@ -73,11 +73,13 @@ module fetch_level
 
   typedef enum logic [3:0] {
     IDLE,
+    MASK,
     CHUNK,
     COMMAND,
     SCAN,
     CHECK_START,
     CHECK,
+    CHECK_END,
     DECIDE,
     ALLOC,
     ISSUE,
@@ -123,20 +125,26 @@ module fetch_level
   logic [10:0]             row_max;
 
   // footprint check
-  logic [10:0]             walk_row;
+  logic [10:0]             cursor;
+  logic                    cursor_move;
+  logic                    settled;
+  logic                    held_valid;
+  logic [GROUP_BITS-1:0]   held_first;
+  logic [GROUP_BITS-1:0]   held_last;
+  logic                    held_odd;
+  logic                    counting;
   logic [12:0]             beats_even;
   logic [12:0]             beats_odd;
   logic                    too_tall;
-  logic [GROUP_BITS-1:0]   walk_first;
-  logic [GROUP_BITS-1:0]   walk_last;
-  logic [GROUP_BITS:0]     walk_beats;
+  logic [GROUP_BITS:0]     held_beats;
   logic                    fits;
+  logic [15:0]             gaze_columns;
+  logic                    gaze_row;
 
   // issue
   logic [1:0]              write_slot;
   logic [2:0]              slot_count;
   logic [1:0]              free_slot;
-  logic [10:0]             issue_row;
   logic [GROUP_BITS-1:0]   issue_group;
   logic                    row_start;
   logic [OFFSET_BITS:0]    place [2];
@@ -166,9 +174,32 @@ module fetch_level
   logic                    head_final;
 
   // walk over chunks and passes
-  assign gaze_here = LEVEL != 0 || gaze_chunk(pass, {1'b0, first_chunk} + {1'b0, chunk}, gaze_x, gaze_y, radius0);
-  assign gaze_left = LEVEL != 0 || gaze_chunk(pass, {1'b0, first_chunk} + {1'b0, chunk} - 5'd1, gaze_x, gaze_y, radius0);
-  assign gaze_right = LEVEL != 0 || gaze_chunk(pass, {1'b0, first_chunk} + {1'b0, chunk} + 5'd1, gaze_x, gaze_y, radius0);
+  // gaze window: the chunk columns are found once a frame, the row test runs per pass
+  if (LEVEL == 0) begin : g_gaze
+    logic signed [13:0] left;
+    logic signed [13:0] offset;
+    assign left = $signed({2'b00, 5'({1'b0, first_chunk} + {1'b0, chunk}), 7'd0});
+    assign offset = $signed({2'b00, pass}) - $signed({2'b00, gaze_y});
+    assign gaze_row = offset < $signed({2'b00, radius0}) && -offset < $signed({2'b00, radius0});
+
+    always_ff @(posedge clk) begin
+      if (state == MASK) begin
+        gaze_columns[chunk] <= left < $signed({2'b00, gaze_x}) + $signed({2'b00, radius0}) &&
+                               left + 14'sd128 > $signed({2'b00, gaze_x}) - $signed({2'b00, radius0});
+      end
+    end
+
+    assign gaze_here = gaze_row && gaze_columns[chunk];
+    assign gaze_left = gaze_columns[chunk - 4'd1];
+    assign gaze_right = gaze_columns[chunk + 4'd1];
+  end
+  else begin : g_no_gaze
+    assign gaze_columns = '1;
+    assign gaze_row = 1'b1;
+    assign gaze_here = 1'b1;
+    assign gaze_left = 1'b1;
+    assign gaze_right = 1'b1;
+  end
   assign last_chunk = chunk == chunks - 4'd1;
   assign piece_end = first_sample + (8'd1 << size);
   assign next_first = piece_end;
@@ -195,6 +226,11 @@ module fetch_level
       case (state)
         IDLE: begin
           if (start) begin
+            state <= LEVEL == 0 ? MASK : CHUNK;
+          end
+        end
+        MASK: begin
+          if (chunk == 4'd15) begin
             state <= CHUNK;
           end
         end
@@ -217,12 +253,15 @@ module fetch_level
           end
         end
         CHECK_START: begin
-          state <= too_tall ? DECIDE : CHECK;
+          state <= row_max - row_min > 11'd15 ? DECIDE : CHECK;
         end
         CHECK: begin
-          if (walk_row == row_max) begin
-            state <= DECIDE;
+          if (cursor == row_max) begin
+            state <= CHECK_END;
           end
+        end
+        CHECK_END: begin
+          state <= DECIDE;
         end
         DECIDE: begin
           if (fits || size == 3'(SIZE_MIN)) begin
@@ -239,7 +278,7 @@ module fetch_level
           end
         end
         ISSUE: begin
-          if (!stage_valid && entry_valid[issue_row[3:0]] && run_final) begin
+          if (!stage_valid && settled && held_valid && run_final) begin
             state <= NEXT;
           end
         end
@@ -256,7 +295,7 @@ module fetch_level
         end
         default: begin
           if (start) begin
-            state <= CHUNK;
+            state <= LEVEL == 0 ? MASK : CHUNK;
           end
         end
       endcase
@@ -267,6 +306,9 @@ module fetch_level
     if (start) begin
       pass <= 12'd0;
       chunk <= 4'd0;
+    end
+    else if (state == MASK) begin
+      chunk <= chunk + 4'd1;
     end
     else if ((state == CHUNK && !gaze_here) || (state == NEXT && next_first == 8'(SAMPLES))) begin
       if (last_chunk) begin
@@ -382,25 +424,43 @@ module fetch_level
     end
   end
 
+  // the footprint table is read through a register at the cursor, which both walks use
+  always_ff @(posedge clk) begin
+    held_valid <= entry_valid[cursor[3:0]];
+    held_first <= entry_first[cursor[3:0]];
+    held_last <= entry_last[cursor[3:0]];
+    held_odd <= cursor[0];
+    settled <= !cursor_move;
+    counting <= state == CHECK;
+  end
+
+  assign cursor_move = state == CHECK_START || state == CHECK || state == ALLOC ||
+                       (state == ISSUE && !stage_valid && settled && (!held_valid || run_end == {1'b0, held_last}));
+
+  always_ff @(posedge clk) begin
+    if (state == CHECK_START || state == ALLOC) begin
+      cursor <= row_min;
+    end
+    else if (cursor_move) begin
+      cursor <= cursor + 11'd1;
+    end
+  end
+
   // beats of the footprint per row parity
-  assign walk_first = entry_first[walk_row[3:0]];
-  assign walk_last = entry_last[walk_row[3:0]];
-  assign walk_beats = {1'b0, walk_last} - {1'b0, walk_first} + 1'b1;
+  assign held_beats = {1'b0, held_last} - {1'b0, held_first} + 1'b1;
 
   always_ff @(posedge clk) begin
     if (state == CHECK_START) begin
-      walk_row <= row_min;
       beats_even <= 13'd0;
       beats_odd <= 13'd0;
       too_tall <= row_max - row_min > 11'd15;
     end
-    else if (state == CHECK) begin
-      walk_row <= walk_row + 11'd1;
-      if (entry_valid[walk_row[3:0]] && !walk_row[0]) begin
-        beats_even <= beats_even + 13'(walk_beats);
+    else if (counting) begin
+      if (held_valid && !held_odd) begin
+        beats_even <= beats_even + 13'(held_beats);
       end
-      if (entry_valid[walk_row[3:0]] && walk_row[0]) begin
-        beats_odd <= beats_odd + 13'(walk_beats);
+      if (held_valid && held_odd) begin
+        beats_odd <= beats_odd + 13'(held_beats);
       end
     end
   end
@@ -446,11 +506,11 @@ module fetch_level
   end
 
   // row runs: at most 16 beats, and a level-0 run stops at group 128 to stay inside one 4 KB page
-  assign run_start = row_start ? entry_first[issue_row[3:0]] : issue_group;
+  assign run_start = row_start ? held_first : issue_group;
   assign run_limit = {1'b0, run_start} + (GROUP_BITS + 1)'(15);
 
   always_comb begin
-    run_end = {1'b0, entry_last[issue_row[3:0]]};
+    run_end = {1'b0, held_last};
     if (run_limit < run_end) begin
       run_end = run_limit;
     end
@@ -459,39 +519,26 @@ module fetch_level
     end
   end
 
-  assign run_final = clamped || (issue_row == row_max && run_end == {1'b0, entry_last[issue_row[3:0]]});
-  assign issue_parity = LEVEL == 0 && issue_row[0];
+  assign run_final = clamped || (cursor == row_max && run_end == {1'b0, held_last});
+  assign issue_parity = LEVEL == 0 && cursor[0];
 
   always_ff @(posedge clk) begin
     if (state == ALLOC) begin
-      issue_row <= row_min;
       row_start <= 1'b1;
       place[0] <= '0;
       place[1] <= '0;
     end
-    else if (state == ISSUE && !stage_valid) begin
-      if (!entry_valid[issue_row[3:0]]) begin
-        issue_row <= issue_row + 11'd1;
-        row_start <= 1'b1;
-      end
-      else begin
-        place[issue_parity] <= place[issue_parity] + (OFFSET_BITS + 1)'(run_end - {1'b0, run_start}) + 1'b1;
-        if (run_end == {1'b0, entry_last[issue_row[3:0]]}) begin
-          issue_row <= issue_row + 11'd1;
-          row_start <= 1'b1;
-        end
-        else begin
-          issue_group <= GROUP_BITS'(run_end + 1'b1);
-          row_start <= 1'b0;
-        end
-      end
+    else if (state == ISSUE && !stage_valid && settled && held_valid) begin
+      place[issue_parity] <= place[issue_parity] + (OFFSET_BITS + 1)'(run_end - {1'b0, run_start}) + 1'b1;
+      row_start <= run_end == {1'b0, held_last};
+      issue_group <= GROUP_BITS'(run_end + 1'b1);
     end
   end
 
   // row table: slot address of group g of row r is g minus the row's offset
   always_ff @(posedge clk) begin
-    if (state == ISSUE && !stage_valid && entry_valid[issue_row[3:0]] && row_start) begin
-      slot_offset[write_slot - 2'd1][issue_row[3:0]] <= OFFSET_BITS'(run_start) - place[issue_parity][OFFSET_BITS-1:0];
+    if (state == ISSUE && !stage_valid && settled && held_valid && row_start) begin
+      slot_offset[write_slot - 2'd1][cursor[3:0]] <= OFFSET_BITS'(run_start) - place[issue_parity][OFFSET_BITS-1:0];
     end
   end
 
@@ -499,7 +546,7 @@ module fetch_level
     if (!rst_n) begin
       stage_valid <= 1'b0;
     end
-    else if (state == ISSUE && !stage_valid && entry_valid[issue_row[3:0]]) begin
+    else if (state == ISSUE && !stage_valid && settled && held_valid) begin
       stage_valid <= 1'b1;
     end
     else if (run_taken) begin
@@ -509,7 +556,7 @@ module fetch_level
 
   always_ff @(posedge clk) begin
     if (state == ISSUE && !stage_valid) begin
-      stage_row <= issue_row;
+      stage_row <= cursor;
       stage_group <= run_start;
       stage_len <= 4'(run_end - {1'b0, run_start});
       stage_final <= run_final;

@@ -87,6 +87,7 @@ module sample_level
   logic [WB-1:0]           b_g;
 
   // window words
+  logic [15:0][5:0]        table_rows;
   logic [5:0]              offset0;
   logic [5:0]              offset1;
   logic [3:0]              b_used;
@@ -216,8 +217,9 @@ module sample_level
 
   // word of each read channel: level 0 reads bank (row parity, column parity), levels 1 and 2
   // read u_win1 (pixels 0 to 3 of a group) and u_win2 (pixels 4 to 7) once for each neighbourhood row
-  assign offset0 = slot_offset[b_slot][b_row0[3:0]];
-  assign offset1 = slot_offset[b_slot][b_row1[3:0]];
+  assign table_rows = slot_offset[b_slot];
+  assign offset0 = table_rows[b_row0[3:0]];
+  assign offset1 = table_rows[b_row1[3:0]];
 
   for (genvar x = 0; x < 4; x++) begin : g_channel
     logic [10:0]            word_column;
@@ -357,18 +359,16 @@ module sample_level
 
   // neighbourhood pixels from the held words
   if (LEVEL == 0) begin : g_pick_banked
-    logic [127:0] word00;
-    logic [127:0] word10;
-    logic [127:0] word01;
-    logic [127:0] word11;
-    assign word00 = keep_word[{d_row0[2], d_column0[2][0]}];
-    assign word10 = keep_word[{d_row0[2], d_column1[2][0]}];
-    assign word01 = keep_word[{d_row1[2], d_column0[2][0]}];
-    assign word11 = keep_word[{d_row1[2], d_column1[2][0]}];
-    assign p00 = word00[32 * d_column0[2][2:1] +: 30];
-    assign p10 = word10[32 * d_column1[2][2:1] +: 30];
-    assign p01 = word01[32 * d_column0[2][2:1] +: 30];
-    assign p11 = word11[32 * d_column1[2][2:1] +: 30];
+    logic [3:0][29:0] bank_pixel;
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      logic [1:0] lane;
+      assign lane = d_column0[2][0] == b[0] ? d_column0[2][2:1] : d_column1[2][2:1];
+      assign bank_pixel[b] = keep_word[b][32 * lane +: 30];
+    end
+    assign p00 = bank_pixel[{d_row0[2], d_column0[2][0]}];
+    assign p10 = bank_pixel[{d_row0[2], d_column1[2][0]}];
+    assign p01 = bank_pixel[{d_row1[2], d_column0[2][0]}];
+    assign p11 = bank_pixel[{d_row1[2], d_column1[2][0]}];
   end
   else begin : g_pick_shared
     logic [127:0] word00;

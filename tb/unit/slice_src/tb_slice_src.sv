@@ -113,6 +113,8 @@ module tb_slice_src;
   int            received [3];
   int            errors;
   int            clamps;
+  int            error_beats;
+  int            error_pulses;
   longint        cycle;
   int            beat_index;
   int            serving;
@@ -212,12 +214,17 @@ module tb_slice_src;
         fill_tag <= {~slice_id[1:0], 2'(serving < 0 ? 0 : serving)};
         fill_data <= {8{$urandom()}};
         fill_last <= 1'b1;
+        fill_err <= 1'($urandom_range(0, 1));
       end
       else if (serving >= 0) begin
         run_t run;
         run = runs[serving][0];
         fill_valid <= 1'b1;
         fill_tag <= {slice_id, 2'(serving)};
+        if ($urandom_range(0, 999) < gap_percent / 10) begin
+          fill_err <= 1'b1;
+          error_beats++;
+        end
         fill_data <= beat_of(run, beat_index);
         fill_last <= beat_index == run.beats - 1;
         outstanding[serving] -= 1;
@@ -264,8 +271,7 @@ module tb_slice_src;
         clamps++;
       end
       if (read_err) begin
-        $error("read error pulse without an error beat");
-        errors++;
+        error_pulses++;
       end
       cycle <= cycle + 1;
     end
@@ -303,6 +309,8 @@ module tb_slice_src;
     end
     errors = 0;
     clamps = 0;
+    error_beats = 0;
+    error_pulses = 0;
     cycle = 0;
 
     repeat (20) @(posedge clk);
@@ -331,14 +339,18 @@ module tb_slice_src;
       $error("busy %0d or reads pending %0d at the end", busy, reads_pending);
       errors++;
     end
+    if (error_pulses != error_beats) begin
+      $error("%0d read error pulses for %0d beats with an error", error_pulses, error_beats);
+      errors++;
+    end
     for (int l = 0; l < 3; l++) begin
       if (received[l] != expected_count[l]) begin
         $error("S%0d: %0d samples, expected %0d", l, received[l], expected_count[l]);
         errors++;
       end
     end
-    $display("%s: %0d cycles, samples %0d %0d %0d, clamps %0d, errors %0d: %s", folder, cycle,
-             received[2], received[1], received[0], clamps, errors, errors == 0 ? "PASS" : "FAIL");
+    $display("%s: %0d cycles, samples %0d %0d %0d, clamps %0d, error beats %0d, errors %0d: %s", folder, cycle,
+             received[2], received[1], received[0], clamps, error_beats, errors, errors == 0 ? "PASS" : "FAIL");
     if (errors != 0) begin
       $fatal(1, "%0d errors", errors);
     end
