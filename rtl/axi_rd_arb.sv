@@ -249,15 +249,13 @@ module axi_rd_arb
     end
   end
 
-  // a mesh beat that has waited 15 cycles stops new data requests until it is sent
+  // once the beats of a mesh request have waited 15 cycles in all, no data request
+  // is granted until the mesh request is done, so read data cannot starve it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !mesh_busy) begin
       mesh_wait <= '0;
     end
-    else if (mesh_send || !mesh_busy) begin
-      mesh_wait <= '0;
-    end
-    else if (mesh_step == 3'(MESH_SEND) && !mesh_starved) begin
+    else if (mesh_step == 3'(MESH_SEND) && beat_take && !mesh_starved) begin
       mesh_wait <= mesh_wait + 4'd1;
     end
   end

@@ -671,7 +671,7 @@ module tb_apb_cross;
       $display("PASS tb_apb_cross");
     end
     else begin
-      $display("FAIL tb_apb_cross: %0d failures", failures);
+      $fatal(1, "FAIL tb_apb_cross: %0d failures", failures);
     end
     $finish;
   end

@@ -1,0 +1,2 @@
+rtl/disp_merge.sv
+tb/unit/top_ctl/tb_disp_merge.sv
