@@ -1,0 +1,147 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDEXPANSION:
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+BUILD := build
+
+include flow/asap7.mk
+include tools/tools.mk
+
+RTL := $(wildcard rtl/*.sv)
+
+.PHONY: synth-slice place-slice synth-top ci-flow check-floorplan timing-slice equiv-slice image-slice
+
+# slice synthesis
+SLICE_SYNTH := $(BUILD)/fpb_slice/synth
+SLICE_NETLIST := $(SLICE_SYNTH)/fpb_slice.v
+SLICE_SOURCES ?= rtl/fpb_pkg.sv rtl/fpb_slice.sv
+SLICE_SDC := constraints/fpb_slice.func.sdc
+
+synth-slice: $(SLICE_NETLIST)
+
+$(SLICE_NETLIST): $(RTL) $(SLICE_SOURCES) $(SLICE_SDC) $(TOOLS_DIR)/synth.tcl flow/asap7.mk
+	$(call synthesize,fpb_slice,$(SLICE_SOURCES),$(SLICE_SDC),$(SLICE_SYNTH),,\
+	  $(ASAP7_SLOW_LIBS) $(call macro_lib,fakeram_256x128),\
+	  $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lef,fakeram_256x128))
+
+# top synthesis, with the slice as a black box
+TOP_SYNTH := $(BUILD)/fpb_top/synth
+TOP_NETLIST := $(TOP_SYNTH)/fpb_top.v
+TOP_SDC := constraints/fpb_top.func.sdc
+
+synth-top: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl flow/asap7.mk
+	$(call synthesize,fpb_top,rtl/fpb_pkg.sv rtl/fpb_top.sv,$(TOP_SDC),$(TOP_SYNTH),fpb_slice,\
+	  $(ASAP7_SLOW_LIBS) $(call macro_lib,fakeram_256x128) $(call macro_lib,fakeram7_2048x39),\
+	  $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lef,fakeram_256x128) $(call macro_lef,fakeram7_2048x39))
+
+# fast-corner copy of the SRAM view
+FAST_SRAM_LIB := $(BUILD)/flow/lib/fakeram_256x128_fast.lib
+
+$(BUILD)/flow/lib/%_fast.lib: $(ASAP7_LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed 's/^library( *$* *)/library($*_fast)/' $< > $@
+
+# slice layout through placement
+SLICE_WORK := $(abspath $(BUILD)/fpb_slice/orfs)
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/fpb_slice/base
+SLICE_PLACE := $(BUILD)/fpb_slice/place
+SLICE_CONFIG := flow/fpb_slice/config.mk
+ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
+  WORK_HOME=$(SLICE_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
+  SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST)) FAST_SRAM_LIBS=$(abspath $(FAST_SRAM_LIB)) $(ORFS_TOOL_VARS) \
+  -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+# A stage reruns, with all after it, when its netlist, constraints or scripts change.
+SLICE_STAGE_INPUTS_1_synth := $(SLICE_NETLIST) $(wildcard constraints/fpb_slice.*.sdc)
+SLICE_STAGE_INPUTS_2_1_floorplan := $(SLICE_CONFIG) flow/scripts/core_size.tcl flow/scripts/scan_swap.tcl
+SLICE_STAGE_INPUTS_2_2_floorplan_macro := flow/scripts/macro_place.tcl
+SLICE_STAGE_INPUTS_2_3_floorplan_tapcell := flow/scripts/tapcell.tcl
+SLICE_STAGE_INPUTS_2_4_floorplan_pdn := flow/scripts/pdn.tcl
+SLICE_STAGE_INPUTS_3_1_place_gp_skip_io := flow/scripts/scan_stitch.tcl
+SLICE_STAGE_INPUTS_3_2_place_iop := flow/scripts/pins.tcl
+SLICE_STAGES := $(patsubst SLICE_STAGE_INPUTS_%,%,$(filter SLICE_STAGE_INPUTS_%,$(.VARIABLES)))
+
+$(SLICE_WORK)/stamps/%: $$(SLICE_STAGE_INPUTS_$$*)
+	mkdir -p $(@D) $(SLICE_RESULTS)
+	rm -f $(SLICE_RESULTS)/$*.odb
+	touch $@
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+# The flow reads the constraints through this one line, so that they find their neighbours.
+$(SLICE_RESULTS)/1_2_yosys.sdc: constraints/fpb_slice.flow.sdc
+	mkdir -p $(@D)
+	echo "source $(abspath $<)" > $@
+
+place-slice: $(SLICE_PLACE)/fpb_slice.def $(SLICE_PLACE)/timing.txt
+
+SLICE_SLOW_LIBS = $(ASAP7_SLOW_LIBS) $(call macro_lib,fakeram_256x128)
+SLICE_FAST_LIBS = $(ASAP7_FAST_LIBS) $(abspath $(FAST_SRAM_LIB))
+SLICE_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lef,fakeram_256x128)
+
+# Each saved stage is also written as DEF and netlist. The placed design must then pass, in both modes, the checks
+# for unconstrained endpoints, queries that match nothing, macros out of place and supply pins left open.
+$(SLICE_PLACE)/fpb_slice.def: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(FAST_SRAM_LIB) \
+    $(addprefix $(SLICE_WORK)/stamps/,$(SLICE_STAGES)) flow/scripts/check_placed.tcl
+	$(ORFS_SLICE) place
+	mkdir -p $(@D)
+	for stage in 2_floorplan 3_3_place_gp 3_place; do \
+	  ODB=$(SLICE_RESULTS)/$$stage.odb DEF=$(SLICE_PLACE)/$$stage.def VERILOG=$(SLICE_PLACE)/$$stage.v \
+	    $(layout) flow/scripts/write_def.tcl > $(SLICE_PLACE)/$$stage.log; \
+	done
+	cp $(SLICE_RESULTS)/scan_chains.txt $(SLICE_PLACE)/
+	for mode in func shift; do \
+	  mkdir -p $(SLICE_PLACE)/check_$$mode; \
+	  SLOW_LIBS='$(SLICE_SLOW_LIBS)' FAST_LIBS='$(SLICE_FAST_LIBS)' ODB=$(SLICE_RESULTS)/3_place.odb \
+	    SDC=constraints/fpb_slice.$$mode.sdc REPORT_DIR=$(SLICE_PLACE)/check_$$mode \
+	    $(layout) flow/scripts/check_placed.tcl > $(SLICE_PLACE)/check_$$mode.log \
+	    || { grep -E '^(FAULT|check_placed)' $(SLICE_PLACE)/check_$$mode.log; exit 1; }; \
+	done
+	cp $(SLICE_PLACE)/3_place.v $(SLICE_PLACE)/fpb_slice.v
+	cp $(SLICE_PLACE)/3_place.def $@
+
+# placed timing at SS and hold into the SRAMs at FF, in the functional mode
+$(SLICE_PLACE)/timing.txt: $(SLICE_PLACE)/fpb_slice.def flow/scripts/placed_timing.tcl
+	SLOW_LIBS='$(SLICE_SLOW_LIBS)' FAST_LIBS='$(SLICE_FAST_LIBS)' ODB=$(SLICE_RESULTS)/3_place.odb \
+	  SDC=constraints/fpb_slice.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@ \
+	  $(layout) flow/scripts/placed_timing.tcl > $(SLICE_PLACE)/timing.log
+	grep -E '^(setup|hold)' $@
+
+timing-slice: $(SLICE_PLACE)/timing.txt
+
+# equivalence of the placed netlist with the RTL
+SLICE_EQUIV := $(BUILD)/fpb_slice/equiv
+
+equiv-slice: $(SLICE_EQUIV)/passed
+
+$(SLICE_EQUIV)/passed: $(SLICE_PLACE)/fpb_slice.def
+	$(call equivalence,fpb_slice,$(SLICE_PLACE)/fpb_slice.v,$(SLICE_SYNTH)/stages,$(SLICE_EQUIV),$(SLICE_SOURCES),\
+	  $(SLICE_SLOW_LIBS))
+	touch $@
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(SLICE_PLACE)/fpb_slice.def
+	python3 scripts/check_floorplan.py --def $< --config $(SLICE_CONFIG) --lef $(ASAP7_CELL_LEFS) \
+	  $(call macro_lef,fakeram_256x128)
+
+# picture of the placed slice
+image-slice: $(SLICE_PLACE)/fpb_slice.png
+
+$(SLICE_PLACE)/fpb_slice.png: $(SLICE_PLACE)/fpb_slice.def
+	QT_QPA_PLATFORM=offscreen LEFS='$(SLICE_LEFS)' DEF=$< IMAGE=$@ RESOLUTION=0.12 \
+	  openroad -exit -no_splash flow/scripts/save_image.tcl > $(SLICE_PLACE)/image.log 2>&1
+
+# the layout flow of the slice through placement, as CI runs it
+ci-flow:
+	$(MAKE) synth-slice
+	$(MAKE) place-slice
+	$(MAKE) equiv-slice
+	$(MAKE) check-floorplan
