@@ -123,12 +123,16 @@ module sample_level
   // delay to the read data
   logic [2:0]              d_valid;
   logic [2:0]              d_last;
-  logic [2:0][2:0]         d_column0;
-  logic [2:0][2:0]         d_column1;
-  logic [2:0]              d_row0;
-  logic [2:0]              d_row1;
+  logic [1:0][2:0]         d_column0;
+  logic [1:0][2:0]         d_column1;
+  logic [1:0]              d_row0;
+  logic [1:0]              d_row1;
   logic [2:0][WB-1:0]      d_f;
   logic [2:0][WB-1:0]      d_g;
+  logic [3:0][3:0]         pick_word;
+  logic [3:0][3:0]         pick_lane;
+  logic [29:0]             word_pixel [4][2];
+  logic [3:0][29:0]        pixel;
   logic [29:0]             p00;
   logic [29:0]             p10;
   logic [29:0]             p01;
@@ -349,41 +353,59 @@ module sample_level
 
   always_ff @(posedge clk) begin
     d_last <= {d_last[1:0], c_pass_last};
-    d_column0 <= {d_column0[1:0], c_column0};
-    d_column1 <= {d_column1[1:0], c_column1};
-    d_row0 <= {d_row0[1:0], c_row0};
-    d_row1 <= {d_row1[1:0], c_row1};
+    d_column0 <= {d_column0[0], c_column0};
+    d_column1 <= {d_column1[0], c_column1};
+    d_row0 <= {d_row0[0], c_row0};
+    d_row1 <= {d_row1[0], c_row1};
     d_f <= {d_f[1:0], c_f};
     d_g <= {d_g[1:0], c_g};
   end
 
   // neighbourhood pixels from the held words
-  if (LEVEL == 0) begin : g_pick_banked
-    logic [3:0][29:0] bank_pixel;
-    for (genvar b = 0; b < 4; b++) begin : g_bank
-      logic [1:0] lane;
-      assign lane = d_column0[2][0] == b[0] ? d_column0[2][2:1] : d_column1[2][2:1];
-      assign bank_pixel[b] = keep_word[b][32 * lane +: 30];
+  // pixel selects are decoded a cycle early, so that the held words pass two one-hot selects only
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      pick_word[k] <= 4'd1 << (LEVEL == 0 ? {k[1] ? d_row1[1] : d_row0[1], k[0] ? d_column1[1][0] : d_column0[1][0]} :
+                                            {k[0] ? d_column1[1][2] : d_column0[1][2], k[1]});
+      if (LEVEL == 0) begin
+        pick_lane[k] <= 4'd1 << (d_column0[1][0] == k[0] ? d_column0[1][2:1] : d_column1[1][2:1]);
+      end
+      else begin
+        pick_lane[k] <= 4'd1 << (k[0] ? d_column1[1][1:0] : d_column0[1][1:0]);
+      end
     end
-    assign p00 = bank_pixel[{d_row0[2], d_column0[2][0]}];
-    assign p10 = bank_pixel[{d_row0[2], d_column1[2][0]}];
-    assign p01 = bank_pixel[{d_row1[2], d_column0[2][0]}];
-    assign p11 = bank_pixel[{d_row1[2], d_column1[2][0]}];
   end
-  else begin : g_pick_shared
-    logic [127:0] word00;
-    logic [127:0] word10;
-    logic [127:0] word01;
-    logic [127:0] word11;
-    assign word00 = keep_word[{d_column0[2][2], 1'b0}];
-    assign word10 = keep_word[{d_column1[2][2], 1'b0}];
-    assign word01 = keep_word[{d_column0[2][2], 1'b1}];
-    assign word11 = keep_word[{d_column1[2][2], 1'b1}];
-    assign p00 = word00[32 * d_column0[2][1:0] +: 30];
-    assign p10 = word10[32 * d_column1[2][1:0] +: 30];
-    assign p01 = word01[32 * d_column0[2][1:0] +: 30];
-    assign p11 = word11[32 * d_column1[2][1:0] +: 30];
+
+  // level 0: one lane of each bank, then a bank for each pixel; levels 1 and 2: the lanes of both
+  // neighbourhood columns in each word, then a word for each pixel
+  for (genvar w = 0; w < 4; w++) begin : g_word
+    for (genvar h = 0; h < 2; h++) begin : g_column
+      always_comb begin
+        word_pixel[w][h] = '0;
+        for (int k = 0; k < 4; k++) begin
+          if (pick_lane[LEVEL == 0 ? w : h][k]) begin
+            word_pixel[w][h] = word_pixel[w][h] | keep_word[w][32 * k +: 30];
+          end
+        end
+      end
+    end
   end
+
+  for (genvar k = 0; k < 4; k++) begin : g_pixel
+    always_comb begin
+      pixel[k] = '0;
+      for (int w = 0; w < 4; w++) begin
+        if (pick_word[k][w]) begin
+          pixel[k] = pixel[k] | word_pixel[w][LEVEL == 0 ? 0 : k % 2];
+        end
+      end
+    end
+  end
+
+  assign p00 = pixel[0];
+  assign p10 = pixel[1];
+  assign p01 = pixel[2];
+  assign p11 = pixel[3];
 
   bilinear u_filter (
     .clk       (clk),
