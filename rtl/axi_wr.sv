@@ -1,10 +1,7 @@
-module axi_wr #(
-  parameter int DEPTH0 = 4,
-  parameter int DEPTH1 = 3,
-  parameter int DEPTH2 = 3
-) (
+module axi_wr (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [1:0]       restart,
   input  logic [1:0][27:0] base,
@@ -48,12 +45,14 @@ module axi_wr #(
 
   // streams 0 to 2 are levels 0 to 2 of eye 0, streams 3 to 5 those of eye 1
   logic [STREAMS-1:0]       request;
-  logic [STREAMS-1:0][2:0]  length;
+  logic [STREAMS-1:0][1:0]  length;
   logic [STREAMS-1:0][24:0] offset;
   logic [STREAMS-1:0]       grant;
   logic [STREAMS-1:0]       pop;
   logic [239:0]             head_data [STREAMS];
-  logic [STREAMS-1:0][5:0]  stored;
+  logic [239:0]             beat_data;
+  logic [2:0]               source;
+  logic [STREAMS-1:0][4:0]  stored;
   logic [STREAMS-1:0]       holding;
 
   for (genvar e = 0; e < 2; e++) begin : g_eye
@@ -65,12 +64,12 @@ module axi_wr #(
     logic [8:0]  row2;
 
     write_stream #(
-      .DEPTH      (DEPTH0),
       .GROUP_BITS (8),
       .ROW_BITS   (11)
     ) u_level0 (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .restart    (restart[e]),
       .last_group (last_column[e][10:3]),
       .in_valid   (level0_valid[e]),
@@ -80,6 +79,7 @@ module axi_wr #(
       .group      (group0),
       .row        (row0),
       .grant      (grant[3*e]),
+      .select     (source == 3'(3*e)),
       .pop        (pop[3*e]),
       .head_data  (head_data[3*e]),
       .stored     (stored[3*e]),
@@ -87,12 +87,12 @@ module axi_wr #(
     );
 
     write_stream #(
-      .DEPTH      (DEPTH1),
       .GROUP_BITS (7),
       .ROW_BITS   (10)
     ) u_level1 (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .restart    (restart[e]),
       .last_group (last_column[e][10:4]),
       .in_valid   (level1_valid[e]),
@@ -102,6 +102,7 @@ module axi_wr #(
       .group      (group1),
       .row        (row1),
       .grant      (grant[3*e+1]),
+      .select     (source == 3'(3*e+1)),
       .pop        (pop[3*e+1]),
       .head_data  (head_data[3*e+1]),
       .stored     (stored[3*e+1]),
@@ -109,12 +110,12 @@ module axi_wr #(
     );
 
     write_stream #(
-      .DEPTH      (DEPTH2),
       .GROUP_BITS (6),
       .ROW_BITS   (9)
     ) u_level2 (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .restart    (restart[e]),
       .last_group (last_column[e][10:5]),
       .in_valid   (level2_valid[e]),
@@ -124,6 +125,7 @@ module axi_wr #(
       .group      (group2),
       .row        (row2),
       .grant      (grant[3*e+2]),
+      .select     (source == 3'(3*e+2)),
       .pop        (pop[3*e+2]),
       .head_data  (head_data[3*e+2]),
       .stored     (stored[3*e+2]),
@@ -140,10 +142,10 @@ module axi_wr #(
     logic [6:0] need1;
     logic [6:0] need2;
 
-    assign need0 = {1'b0, stored[3*e]} + 7'd3;
-    assign need1 = {1'b0, stored[3*e+1]} + {3'd0, pending1[e]} + 7'd5;
-    assign need2 = {1'b0, stored[3*e+2]} + {3'd0, pending2[e]} + {4'd0, pending1[e][3:1]} + 7'd8;
-    assign room[e] = (need0 <= 7'(8 * DEPTH0)) & (need1 <= 7'(8 * DEPTH1)) & (need2 <= 7'(8 * DEPTH2));
+    assign need0 = {2'd0, stored[3*e]} + 7'd3;
+    assign need1 = {2'd0, stored[3*e+1]} + {3'd0, pending1[e]} + 7'd5;
+    assign need2 = {2'd0, stored[3*e+2]} + {3'd0, pending2[e]} + {4'd0, pending1[e][3:1]} + 7'd8;
+    assign room[e] = (need0 <= 7'd23) & (need1 <= 7'd23) & (need2 <= 7'd23);
   end
 
   // round-robin grant, one burst at a time
@@ -152,7 +154,7 @@ module axi_wr #(
   logic [2:0]  order_count;
   logic        stage_valid;
   logic        stage_eye;
-  logic [2:0]  stage_length;
+  logic [1:0]  stage_length;
   logic [24:0] stage_offset;
   logic        allow;
   logic [2:0]  chosen;
@@ -218,7 +220,7 @@ module axi_wr #(
   always_ff @(posedge clk) begin
     if (stage_valid & (~m_axi_awvalid | m_axi_awready)) begin
       m_axi_awaddr <= {base[stage_eye] + {15'd0, stage_offset[24:12]}, stage_offset[11:0]};
-      m_axi_awlen <= {5'd0, stage_length - 3'd1};
+      m_axi_awlen <= {7'd0, stage_length[1]};
     end
   end
 
@@ -234,22 +236,28 @@ module axi_wr #(
   logic [1:0]  order_write;
   logic [1:0]  order_read;
   logic [2:0]  order_stream [4];
-  logic [2:0]  order_length [4];
-  logic [2:0]  beat;
+  logic [1:0]  order_length [4];
+  logic        beat;
   logic        load;
   logic        order_pop;
-  logic [2:0]  source;
 
   assign source = order_stream[order_read];
+
+  always_comb begin
+    beat_data = '0;
+    for (int t = 0; t < STREAMS; t++) begin
+      beat_data = beat_data | head_data[t];
+    end
+  end
   assign load = (order_count != 3'd0) & (~m_axi_wvalid | m_axi_wready);
-  assign order_pop = load & (beat == order_length[order_read] - 3'd1);
+  assign order_pop = load & (beat | (order_length[order_read] == 2'd1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_write <= 2'd0;
       order_read <= 2'd0;
       order_count <= 3'd0;
-      beat <= 3'd0;
+      beat <= 1'b0;
     end
     else begin
       if (allow & found) begin
@@ -257,10 +265,10 @@ module axi_wr #(
       end
       if (order_pop) begin
         order_read <= order_read + 2'd1;
-        beat <= 3'd0;
+        beat <= 1'b0;
       end
       else if (load) begin
-        beat <= beat + 3'd1;
+        beat <= 1'b1;
       end
       order_count <= order_count + {2'd0, allow & found} - {2'd0, order_pop};
     end
@@ -290,7 +298,7 @@ module axi_wr #(
   always_ff @(posedge clk) begin
     if (load) begin
       for (int k = 0; k < 8; k++) begin
-        m_axi_wdata[32*k +: 32] <= {2'b00, head_data[source][30*k +: 30]};
+        m_axi_wdata[32*k +: 32] <= {2'b00, beat_data[30*k +: 30]};
       end
       m_axi_wlast <= order_pop;
     end

@@ -189,6 +189,7 @@ module cam_path
   axi_wr u_axi_wr (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .restart       (pixel_valid & pixel_frame),
     .base          (base),
     .last_column   (last_column),

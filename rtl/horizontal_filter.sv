@@ -25,15 +25,6 @@ module horizontal_filter #(
   logic                 emit;
   logic [29:0]          tap [5];
 
-  logic                 stage_valid;
-  logic [10:0]          outer [3];
-  logic [10:0]          inner [3];
-  logic [9:0]           centre [3];
-  logic [9:0]           stage_column;
-  logic                 stage_first;
-  logic                 stage_last;
-  logic [SIDE_BITS-1:0] stage_side;
-
   // an even column from 2 on, or the last column, completes a sum
   assign emit = in_valid & ((~in_first & even) | in_last);
 
@@ -55,9 +46,16 @@ module horizontal_filter #(
     end
   end
 
-  function automatic logic [12:0] half_sum(input logic [10:0] a, input logic [10:0] b, input logic [9:0] c);
+  // taps 1 4 6 4 1, halved to 13 bits
+  function automatic logic [12:0] half_sum(
+    input logic [9:0] a,
+    input logic [9:0] b,
+    input logic [9:0] c,
+    input logic [9:0] d,
+    input logic [9:0] e
+  );
     logic [13:0] total;
-    total = {3'd0, a} + {1'b0, b, 2'd0} + {2'd0, c, 2'd0} + {3'd0, c, 1'b0};
+    total = {4'd0, a} + {2'd0, b, 2'd0} + {2'd0, c, 2'd0} + {3'd0, c, 1'b0} + {2'd0, d, 2'd0} + {4'd0, e};
     return total[13:1];
   endfunction
 
@@ -94,52 +92,28 @@ module horizontal_filter #(
     end
   end
 
-  // pair sums
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= 1'b0;
+      out_valid <= 1'b0;
     end
     else begin
-      stage_valid <= emit;
+      out_valid <= emit;
     end
   end
 
   always_ff @(posedge clk) begin
     if (emit) begin
       for (int c = 0; c < 3; c++) begin
-        outer[c] <= {1'b0, tap[0][10*c +: 10]} + {1'b0, tap[4][10*c +: 10]};
-        inner[c] <= {1'b0, tap[1][10*c +: 10]} + {1'b0, tap[3][10*c +: 10]};
-        centre[c] <= tap[2][10*c +: 10];
+        out_sum[13*c +: 13] <= half_sum(tap[0][10*c +: 10], tap[1][10*c +: 10], tap[2][10*c +: 10], tap[3][10*c +: 10],
+                                        tap[4][10*c +: 10]);
       end
-      stage_column <= index;
-      stage_first <= (index == 10'd0);
-      stage_last <= in_last;
-      stage_side <= in_side;
+      out_column <= index;
+      out_first <= (index == 10'd0);
+      out_last <= in_last;
+      out_side <= in_side;
     end
   end
 
-  // weighted sum, halved to 13 bits
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end
-    else begin
-      out_valid <= stage_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      for (int c = 0; c < 3; c++) begin
-        out_sum[13*c +: 13] <= half_sum(outer[c], inner[c], centre[c]);
-      end
-      out_column <= stage_column;
-      out_first <= stage_first;
-      out_last <= stage_last;
-      out_side <= stage_side;
-    end
-  end
-
-  assign busy = stage_valid | out_valid;
+  assign busy = out_valid;
 
 endmodule

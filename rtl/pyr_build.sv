@@ -96,7 +96,7 @@ module pyr_build (
 
   job_queue #(
     .WIDTH ($bits(job_t)),
-    .DEPTH (4)
+    .DEPTH (2)
   ) u_queue1 (
     .clk        (gated_clk),
     .rst_n      (rst_n),
@@ -218,7 +218,7 @@ module pyr_build (
 
   job_queue #(
     .WIDTH ($bits(job_t)),
-    .DEPTH (4)
+    .DEPTH (2)
   ) u_queue2 (
     .clk        (gated_clk),
     .rst_n      (rst_n),
