@@ -375,3 +375,43 @@ Budgets
    * - SRAM power for IR
      - 5 mW per 256 x 128, 8 mW per 2048 x 39
      - estimates on abstract models
+
+Slice port budgets
+------------------
+
+Every input of the slice is launched by a register of the top that stands beside the slice's port edge, and every
+output is captured by such a register, except the fill broadcast, whose last top stage sits at the centre of the
+quad. The top's side of a port path is therefore its register's clock-to-output delay (about 50 ps at SS), a few
+buffers of spine wire and the spread of the clock arrival at the four slice pins (20 ps). The budgets give the top 40%
+of the period on each side, which leaves room for the longer request and pixel runs along the spine, and give the
+slice 60% for its port buffer and the logic between the pin and its first or last register. All port delays count
+from the mean clock arrival at the slice's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - outside the slice (max)
+     - inside the slice
+     - outside the slice (min)
+   * - ``func``
+     - every input but ``clk``
+     - 377 ps (40% of 943 ps)
+     - 566 ps
+     - 0
+   * - ``func``
+     - every output
+     - 377 ps (40% of 943 ps)
+     - 566 ps
+     - 0
+   * - ``shift``
+     - every input but ``clk``, and every output
+     - 5 ns (half of 10 ns)
+     - 5 ns
+     - 0
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF, as at the top's own ports. The pins lie
+on the south edge in stretches by interface, from west to east: configuration, identity and reset; pixels and status;
+``clk`` at the middle; scan; requests; fill. The east end faces the centre of the quad in all four placements, so the
+fill and request buses have the shortest run to the arbiter's side of the top.
