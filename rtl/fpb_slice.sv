@@ -66,7 +66,6 @@ module fpb_slice
   logic         s0_valid;
   logic         s0_ready;
   logic [29:0]  s0_data;
-  logic         s0_last;
 
   logic         src_busy;
   logic         src_reads_pending;
@@ -157,7 +156,7 @@ module fpb_slice
     .s0_valid       (s0_valid),
     .s0_ready       (s0_ready),
     .s0_data        (s0_data),
-    .s0_last        (s0_last),
+    .s0_last        (),
     .busy           (src_busy),
     .reads_pending  (src_reads_pending),
     .read_err       (src_read_err),
@@ -188,7 +187,6 @@ module fpb_slice
     .s0_valid       (s0_valid),
     .s0_ready       (s0_ready),
     .s0_data        (s0_data),
-    .s0_last        (s0_last),
     .pix_valid      (pix_valid),
     .pix_ready      (pix_ready),
     .pix_data       (pix_data),
