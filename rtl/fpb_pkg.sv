@@ -1,7 +1,7 @@
 package fpb_pkg;
 
   // bilinear fraction width, the sizing parameter of the slice (5 to 8)
-  parameter int WEIGHT_BITS = 6;
+  parameter int WEIGHT_BITS = 5;
 
   // scan chains
   parameter int SLICE_SCAN_CHAINS = 4;
