@@ -38,7 +38,8 @@ A reset of ``clk`` alone (``rst_n`` low, ``presetn`` high):
 * keeps every APB register. After ``rst_n`` is released the configuration is sent to the main domain again, and intake
   and rendering resume at their next frame boundary.
 * ends every APB access that needs the main domain (a mesh word commit) with ``PSLVERR`` and no effect while the main
-  domain is in reset. Reads of the status registers return the reset values of the main-domain state.
+  domain is in reset. While it is in reset, ``STATUS`` reads ``MAIN_RESET`` as 1, and ``CAM_ACTIVE``, ``REND_ACTIVE``,
+  ``MESH_READY``, ``BUF_ACTIVE`` and ``FRAMES`` read 0 until the first status transfer after the reset.
 
 A reset of ``pclk`` alone (``presetn`` low, ``rst_n`` high):
 
@@ -80,9 +81,11 @@ Camera ports
 A frame is ``CAM_HEIGHT`` lines of ``CAM_WIDTH`` pixels in raster order. After a reset, and whenever intake is
 disabled or was disabled at the last frame start, the port accepts and discards beats until one has ``tuser`` set. That
 beat is pixel (0, 0) of a new frame. A frame is taken in only if ``CAM_EN`` of its camera is set when its first beat
-arrives. A beat with ``tuser`` inside a frame, a ``tlast`` on any pixel but the last of a line, or a missing ``tlast``
-sets the camera's protocol error flag. The frame is then abandoned: the port discards beats until the next ``tuser``,
-and the rows already written stay in DRAM.
+arrives. A beat with ``tuser`` inside a frame, a ``tlast`` on any pixel but the last of a line (the first pixel of a
+frame included), or a missing ``tlast`` sets the camera's protocol error flag. The frame is then abandoned: the port
+discards that beat and every beat up to the next ``tuser``, and the rows already written stay in DRAM. The first beat
+of a frame waits, with ``tready`` low, until every write of the previous frame has its response, so the blanking
+between frames must cover the write latency.
 
 On lines of the source image that complete a level-1 output line (even lines from line 2 onwards, and the last line)
 the port accepts at most four beats in any five cycles. On other lines it accepts one beat a cycle. The pyramid is built
@@ -197,7 +200,8 @@ APB port
 ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``. Every access completes
 in its first access cycle (``pready`` high with ``penable``) except a mesh word commit, which waits for the main domain
 to acknowledge it. Write strobes are ignored and every write updates the whole register. An access to an unmapped
-address reads 0, completes with ``PSLVERR`` and has no effect.
+or unaligned address reads 0, completes with ``PSLVERR`` and has no effect. A write to a read-only register completes
+without error and has no effect.
 
 Register map
 ~~~~~~~~~~~~
@@ -232,7 +236,8 @@ Register map
      - W1C
      - 0
      - bits 1:0 camera protocol error per camera, bits 3:2 read error per eye, bit 4 write error, bits 6:5 footprint
-       clamp per eye. Sticky until written with 1.
+       clamp per eye. Sticky until written with 1. An error in the same cycle as the write that clears its bit
+       wins.
    * - ``0x010``
      - ``CAM_SIZE``
      - RW
@@ -271,7 +276,7 @@ Register map
      - RW
      - ``0x0000_0000``
      - bits 1:0 ``WR_SEL0``, bits 3:2 ``RD_SEL0``, bits 5:4 ``WR_SEL1``, bits 7:6 ``RD_SEL1``, each a buffer index 0 to
-       2 (3 reads as 2)
+       2 (a 3 is stored as 2)
    * - ``0x04C``
      - ``BUF_ACTIVE``
      - RO
@@ -295,12 +300,13 @@ Register map
        that ``MESH_ADDR`` names and then adds 1 to its word field.
 
 Register writes reach the main domain through the configuration crossing (``CFG_BUSY`` high while a transfer is in
-flight, at most about 12 ``pclk`` cycles). Each stream applies the configuration at its own frame boundary: a camera at
+flight, at most 6 ``pclk`` cycles). Each stream applies the configuration at its own frame boundary: a camera at
 its next ``tuser``, an eye when both of its slices have output the last pixel of the frame. Settings in force for a frame
 never change within it. A register written twice between two frame starts takes the last value.
 
 A mesh word commit completes with ``PSLVERR`` and no effect if the main domain is in reset, or if ``MESH_READY`` of that
-eye is clear. To change a mesh, software clears ``RENDn_EN``, waits for ``MESH_READY``, writes the words and sets
+eye is clear. ``MESH_DATA3`` keeps the written value either way, and ``MESH_ADDR`` advances only after a commit that
+took effect. Its word field wraps from 255 to 0 and leaves the eye bit alone. To change a mesh, software clears ``RENDn_EN``, waits for ``MESH_READY``, writes the words and sets
 ``RENDn_EN`` again. Because no slice reads the mesh of an idle eye, APB writes and slice reads never meet on a mesh
 SRAM.
 
@@ -399,7 +405,7 @@ arbiter's output register.
      - first pixel of the frame, last pixel of the slice's line
    * - ``sts_idle``
      - out
-     - no frame in progress and no read outstanding
+     - no frame in progress and no read outstanding (low in the first cycle after reset)
    * - ``sts_read_err``, ``sts_clamp``
      - out
      - sticky within a frame, cleared by ``cfg_start``: a fill beat arrived with ``fill_err``, a chunk's footprint was
