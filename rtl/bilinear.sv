@@ -1,10 +1,13 @@
 module bilinear
   import fpb_pkg::*;
+#(
+  parameter int TAG_BITS = 1
+)
 (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   in_valid,
-  input  logic                   in_last,
+  input  logic [TAG_BITS-1:0]    in_tag,
   input  logic [29:0]            p00,
   input  logic [29:0]            p10,
   input  logic [29:0]            p01,
@@ -13,7 +16,7 @@ module bilinear
   input  logic [WEIGHT_BITS-1:0] g,
   output logic                   out_valid,
   output logic [29:0]            out_data,
-  output logic                   out_last
+  output logic [TAG_BITS-1:0]    out_tag
 );
 
   localparam int WB = WEIGHT_BITS;
@@ -21,7 +24,7 @@ module bilinear
 
   // top = p00 n + (p10 - p00) f, and bottom - top = (p01 - p00) n + (p11 - p01 - p10 + p00) f
   logic                   split_valid;
-  logic                   split_last;
+  logic [TAG_BITS-1:0]    split_tag;
   logic [WB-1:0]          split_f;
   logic [WB-1:0]          split_g;
   logic [2:0][9:0]        corner;
@@ -29,7 +32,7 @@ module bilinear
   logic signed [10:0]     down [3];
   logic signed [11:0]     twist [3];
   logic                   edge_valid;
-  logic                   edge_last;
+  logic [TAG_BITS-1:0]    edge_tag;
   logic [WB-1:0]          edge_g;
   logic [2:0][9+WB:0]     top;
   logic signed [11+WB:0]  rise [3];
@@ -47,7 +50,7 @@ module bilinear
 
   // differences
   always_ff @(posedge clk) begin
-    split_last <= in_last;
+    split_tag <= in_tag;
     split_f <= f;
     split_g <= g;
     for (int c = 0; c < 3; c++) begin
@@ -61,7 +64,7 @@ module bilinear
 
   // horizontal step
   always_ff @(posedge clk) begin
-    edge_last <= split_last;
+    edge_tag <= split_tag;
     edge_g <= split_g;
     for (int c = 0; c < 3; c++) begin
       top[c] <= (10 + WB)'($signed({1'b0, corner[c], WB'(0)}) + across[c] * $signed({1'b0, split_f}));
@@ -71,7 +74,7 @@ module bilinear
 
   // vertical step and rounding
   assign out_valid = edge_valid;
-  assign out_last = edge_last;
+  assign out_tag = edge_tag;
 
   for (genvar c = 0; c < 3; c++) begin : g_channel
     logic signed [11+2*WB:0] total;

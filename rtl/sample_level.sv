@@ -411,7 +411,7 @@ module sample_level
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (d_valid[2]),
-    .in_last   (d_last[2]),
+    .in_tag    (d_last[2]),
     .p00       (p00),
     .p10       (p10),
     .p01       (p01),
@@ -420,7 +420,7 @@ module sample_level
     .g         (d_g[2]),
     .out_valid (result_valid),
     .out_data  (result_data),
-    .out_last  (result_last)
+    .out_tag   (result_last)
   );
 
   // output queue; a sample enters the pipeline only with a queue place reserved for it
