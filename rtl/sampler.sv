@@ -56,10 +56,14 @@ module sampler
   output logic [2:0]                    idle
 );
 
-  logic [2:0][3:0]                      read_request;
-  logic [2:0][3:0][7:0]                 read_addr;
-  logic [2:0][3:0]                      read_grant;
-  logic [2:0][3:0][127:0]               read_data;
+  logic [3:0]                           read_request;
+  logic [3:0][7:0]                      read_addr;
+  logic [3:0]                           read_grant;
+  logic [3:0]                           coarse_request;
+  logic [3:0][7:0]                      coarse_addr;
+  logic [3:0]                           coarse_grant;
+  logic [3:0][127:0]                    coarse_data;
+  logic [1:0][3:0][15:0][4:0]           coarse_offset;
   logic [5:0]                           fill_hit;
   logic [5:0][7:0]                      fill_addr;
   logic [5:0]                           read_hit;
@@ -70,35 +74,21 @@ module sampler
   for (genvar b = 0; b < 4; b++) begin : g_bank
     assign fill_hit[b] = write_valid[0] && write_parity[0] == b[1];
     assign fill_addr[b] = write_addr[0];
-    assign read_grant[0][b] = read_request[0][b] && !fill_hit[b];
-    assign read_hit[b] = read_request[0][b];
-    assign read_place[b] = read_addr[0][b];
-    assign read_data[0][b] = win_rdata[b];
+    assign read_grant[b] = read_request[b] && !fill_hit[b];
+    assign read_hit[b] = read_request[b];
+    assign read_place[b] = read_addr[b];
   end
 
-  // u_win1 and u_win2 serve both rows of levels 1 and 2, level 2 first
+  // u_win1 and u_win2 serve both rows of the shared level-1 and level-2 path, upper row first
   for (genvar m = 0; m < 2; m++) begin : g_shared
-    logic [3:0] want;
-    logic [3:0] pick;
     assign fill_hit[4 + m] = write_valid[1] || write_valid[2];
     assign fill_addr[4 + m] = write_valid[1] ? write_addr[1] : write_addr[2];
-    assign want = {read_request[1][2 * m + 1], read_request[1][2 * m], read_request[2][2 * m + 1], read_request[2][2 * m]};
-    assign pick[0] = want[0];
-    assign pick[1] = want[1] && !want[0];
-    assign pick[2] = want[2] && want[1:0] == 2'b00;
-    assign pick[3] = want[3] && want[2:0] == 3'b000;
-    assign read_grant[2][2 * m] = pick[0] && !fill_hit[4 + m];
-    assign read_grant[2][2 * m + 1] = pick[1] && !fill_hit[4 + m];
-    assign read_grant[1][2 * m] = pick[2] && !fill_hit[4 + m];
-    assign read_grant[1][2 * m + 1] = pick[3] && !fill_hit[4 + m];
-    assign read_hit[4 + m] = |want;
-    assign read_place[4 + m] = pick[0] ? read_addr[2][2 * m] :
-                               pick[1] ? read_addr[2][2 * m + 1] :
-                               pick[2] ? read_addr[1][2 * m] : read_addr[1][2 * m + 1];
-    for (genvar l = 1; l < 3; l++) begin : g_level
-      assign read_data[l][2 * m] = win_rdata[4 + m];
-      assign read_data[l][2 * m + 1] = win_rdata[4 + m];
-    end
+    assign coarse_grant[2 * m] = coarse_request[2 * m] && !fill_hit[4 + m];
+    assign coarse_grant[2 * m + 1] = coarse_request[2 * m + 1] && !coarse_request[2 * m] && !fill_hit[4 + m];
+    assign read_hit[4 + m] = coarse_request[2 * m] || coarse_request[2 * m + 1];
+    assign read_place[4 + m] = coarse_request[2 * m] ? coarse_addr[2 * m] : coarse_addr[2 * m + 1];
+    assign coarse_data[2 * m] = win_rdata[4 + m];
+    assign coarse_data[2 * m + 1] = win_rdata[4 + m];
   end
 
   // window ports from registers; fill writes take the port before reads
@@ -132,53 +122,106 @@ module sampler
   assign win_wdata[5] = beat[255:128];
 
   // level 0 runs on the gated clock of the level-0 path
-  for (genvar l = 0; l < 3; l++) begin : g_level
-    sample_level #(
-      .LEVEL (l),
-      .DEPTH (8)
-    ) u_level (
-      .clk          (l == 0 ? clk_sample0 : clk),
-      .rst_n        (rst_n),
-      .start        (start),
-      .chunks       (chunks),
-      .column_last  (column_last[l]),
-      .row_last     (row_last[l]),
-      .slot_valid   (slot_valid[l]),
-      .slot_filled  (slot_filled[l]),
-      .slot_pass    (slot_pass[l]),
-      .slot_chunk   (slot_chunk[l]),
-      .slot_first   (slot_first[l]),
-      .slot_size    (slot_size[l]),
-      .slot_load    (slot_load[l]),
-      .slot_more    (slot_more[l]),
-      .slot_clamped (slot_clamped[l]),
-      .slot_offset  (slot_offset[l]),
-      .slot_free    (slot_free[l]),
-      .cmd_valid    (cmd_valid[l]),
-      .cmd_ready    (cmd_ready[l]),
-      .cmd_pass     (cmd_pass[l]),
-      .cmd_chunk    (cmd_chunk[l]),
-      .cmd_count    (cmd_count[l]),
-      .cmd_load     (cmd_load[l]),
-      .cmd_next     (cmd_next[l]),
-      .cmd_prefetch (cmd_prefetch[l]),
-      .stepper_idle (stepper_idle[l]),
-      .sample_valid (sample_valid[l]),
-      .sample_ready (sample_ready[l]),
-      .sample_u     (sample_u[l]),
-      .sample_v     (sample_v[l]),
-      .sample_last  (sample_last[l]),
-      .read_request (read_request[l]),
-      .read_addr    (read_addr[l]),
-      .read_grant   (read_grant[l]),
-      .read_data    (read_data[l]),
-      .out_valid    (out_valid[l]),
-      .out_ready    (out_ready[l]),
-      .out_data     (out_data[l]),
-      .out_last     (out_last[l]),
-      .drained      (drained[l]),
-      .idle         (idle[l])
-    );
+  sample_level #(
+    .LEVEL (0),
+    .DEPTH (8)
+  ) u_level0 (
+    .clk          (clk_sample0),
+    .rst_n        (rst_n),
+    .start        (start),
+    .chunks       (chunks),
+    .column_last  (column_last[0]),
+    .row_last     (row_last[0]),
+    .slot_valid   (slot_valid[0]),
+    .slot_filled  (slot_filled[0]),
+    .slot_pass    (slot_pass[0]),
+    .slot_chunk   (slot_chunk[0]),
+    .slot_first   (slot_first[0]),
+    .slot_size    (slot_size[0]),
+    .slot_load    (slot_load[0]),
+    .slot_more    (slot_more[0]),
+    .slot_clamped (slot_clamped[0]),
+    .slot_offset  (slot_offset[0]),
+    .slot_free    (slot_free[0]),
+    .cmd_valid    (cmd_valid[0]),
+    .cmd_ready    (cmd_ready[0]),
+    .cmd_pass     (cmd_pass[0]),
+    .cmd_chunk    (cmd_chunk[0]),
+    .cmd_count    (cmd_count[0]),
+    .cmd_load     (cmd_load[0]),
+    .cmd_next     (cmd_next[0]),
+    .cmd_prefetch (cmd_prefetch[0]),
+    .stepper_idle (stepper_idle[0]),
+    .sample_valid (sample_valid[0]),
+    .sample_ready (sample_ready[0]),
+    .sample_u     (sample_u[0]),
+    .sample_v     (sample_v[0]),
+    .sample_last  (sample_last[0]),
+    .read_request (read_request),
+    .read_addr    (read_addr),
+    .read_grant   (read_grant),
+    .read_data    (win_rdata[3:0]),
+    .out_valid    (out_valid[0]),
+    .out_ready    (out_ready[0]),
+    .out_data     (out_data[0]),
+    .out_last     (out_last[0]),
+    .drained      (drained[0]),
+    .idle         (idle[0])
+  );
+
+  // levels 1 and 2 share one path
+  for (genvar l = 1; l < 3; l++) begin : g_offset
+    for (genvar s = 0; s < 4; s++) begin : g_slot
+      for (genvar r = 0; r < 16; r++) begin : g_row
+        assign coarse_offset[l - 1][s][r] = slot_offset[l][s][r][4:0];
+      end
+    end
   end
+
+  sample_coarse #(
+    .DEPTH (8)
+  ) u_coarse (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (start),
+    .chunks       (chunks),
+    .column_last  (column_last[2:1]),
+    .row_last     (row_last[2:1]),
+    .slot_valid   (slot_valid[2:1]),
+    .slot_filled  (slot_filled[2:1]),
+    .slot_pass    (slot_pass[2:1]),
+    .slot_chunk   (slot_chunk[2:1]),
+    .slot_first   (slot_first[2:1]),
+    .slot_size    (slot_size[2:1]),
+    .slot_load    (slot_load[2:1]),
+    .slot_more    (slot_more[2:1]),
+    .slot_clamped (slot_clamped[2:1]),
+    .slot_offset  (coarse_offset),
+    .slot_free    (slot_free[2:1]),
+    .cmd_valid    (cmd_valid[2:1]),
+    .cmd_ready    (cmd_ready[2:1]),
+    .cmd_pass     (cmd_pass[2:1]),
+    .cmd_chunk    (cmd_chunk[2:1]),
+    .cmd_count    (cmd_count[2:1]),
+    .cmd_load     (cmd_load[2:1]),
+    .cmd_next     (cmd_next[2:1]),
+    .cmd_prefetch (cmd_prefetch[2:1]),
+    .stepper_idle (stepper_idle[2:1]),
+    .sample_valid (sample_valid[2:1]),
+    .sample_ready (sample_ready[2:1]),
+    .sample_u     (sample_u[2:1]),
+    .sample_v     (sample_v[2:1]),
+    .sample_last  (sample_last[2:1]),
+    .read_request (coarse_request),
+    .read_addr    (coarse_addr),
+    .read_grant   (coarse_grant),
+    .read_data    (coarse_data),
+    .out_valid    (out_valid[2:1]),
+    .out_ready    (out_ready[2:1]),
+    .out_data     (out_data[2:1]),
+    .out_last     (out_last[2:1]),
+    .drained      (drained[2:1]),
+    .idle         (idle[2:1])
+  );
 
 endmodule

@@ -9,6 +9,8 @@ rtl/fetch_level.sv
 rtl/fetch_ctl.sv
 rtl/bilinear.sv
 rtl/sample_level.sv
+rtl/sample_queue.sv
+rtl/sample_coarse.sv
 rtl/sampler.sv
 rtl/slice_src.sv
 tb/unit/slice_src/tb_slice_src.sv

@@ -137,6 +137,10 @@ CASES = {
     "mesh_rows": dict(slice_id=1, disp_width=256, disp_height=264, src_width=256, src_height=256,
                       gaze_x=200, gaze_y=130, radius0=60, stall=25, gap=25, latency=120,
                       centre=(128, 128), scale=0.8, degrees=3),
+    # levels 1 and 2 share one sampling path: both streams held back three cycles in four, gaze off the rows
+    "coarse_stalls": dict(slice_id=0, disp_width=512, disp_height=12, src_width=256, src_height=256,
+                          gaze_x=100, gaze_y=40, radius0=30, stall=75, gap=20, latency=120,
+                          centre=(128, 128), scale=0.8, degrees=3),
     "clamp": dict(slice_id=1, disp_width=512, disp_height=8, src_width=512, src_height=512,
                   gaze_x=300, gaze_y=4, radius0=200, stall=20, gap=20, latency=100,
                   centre=(256, 256), scale=1.5, degrees=60),
