@@ -12,6 +12,7 @@
     "rtl/gaze_weight.sv",
     "rtl/mesh_interp.sv",
     "rtl/pix_out.sv",
+    "rtl/sample_coarse.sv",
     "rtl/sample_level.sv",
     "rtl/sample_queue.sv",
     "rtl/sampler.sv",

@@ -28,6 +28,7 @@
     "rtl/pyr_build.sv",
     "rtl/request_cross.sv",
     "rtl/reset_sync.sv",
+    "rtl/sample_coarse.sv",
     "rtl/sample_level.sv",
     "rtl/sample_queue.sv",
     "rtl/sampler.sv",
