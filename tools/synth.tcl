@@ -24,6 +24,12 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Port delays count from the mean clock arrival at the registers, so the clock reaches them with no latency here.
+# The estimate otherwise gives every input the depth of the tree. The layout also loses about 5% of a path to scan
+# flops and placement, which the estimate takes as a derate.
+set_clock_latency 0 [all_clocks]
+set_layout_estimate -figures {derate 0.05}
+
 synthesize -stages $out/stages
 
 report_results > $out/results.txt

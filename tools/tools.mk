@@ -19,6 +19,6 @@ endef
 ORFS_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 layout = $(LAYOUT_EXE) -exit -no_splash
 
-# equivalence of a layout's netlist with the RTL, with scan_en held at 0:
-# $(call equivalence,TOP,NETLIST,STAGES,WORK,SOURCES,LIBERTY)
-equivalence = EQUIV_LIBERTY='$(6)' EQUIV_THREADS=$(THREADS) $(TOOLS_DIR)/equiv.sh $(1) $(2) $(3) $(4) $(5)
+# equivalence of a layout's netlist with the RTL, by way of the synthesized netlist, with scan_en held at 0:
+# $(call equivalence,TOP,SYNTH_NETLIST,STAGES,LAYOUT_NETLIST,WORK,SOURCES,LIBERTY)
+equivalence = EQUIV_LIBERTY='$(7)' EQUIV_THREADS=$(THREADS) $(TOOLS_DIR)/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6)
