@@ -13,7 +13,7 @@ include tools/tools.mk
 
 RTL := $(wildcard rtl/*.sv)
 
-.PHONY: synth-slice place-slice synth-top ci-flow check-floorplan timing-slice equiv-slice image-slice
+.PHONY: synth-slice place-slice synth-top ci-flow check-floorplan timing-slice equiv-slice image-slice early-slice
 
 # slice synthesis
 SLICE_SYNTH := $(BUILD)/fpb_slice/synth
@@ -111,9 +111,10 @@ $(SLICE_PLACE)/fpb_slice.def: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_
 # placed timing at SS and hold into the SRAMs at FF, in the functional mode
 $(SLICE_PLACE)/timing.txt: $(SLICE_PLACE)/fpb_slice.def flow/scripts/placed_timing.tcl
 	SLOW_LIBS='$(SLICE_SLOW_LIBS)' FAST_LIBS='$(SLICE_FAST_LIBS)' ODB=$(SLICE_RESULTS)/3_place.odb \
-	  SDC=constraints/fpb_slice.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@ \
+	  SDC=constraints/fpb_slice.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) PATHS=$(SLICE_PLACE)/timing_paths.txt \
 	  $(layout) flow/scripts/placed_timing.tcl > $(SLICE_PLACE)/timing.log
-	grep -E '^(setup|hold)' $@
+	grep -E '^(setup|hold)' $(SLICE_PLACE)/timing.log > $@
+	cat $@
 
 timing-slice: $(SLICE_PLACE)/timing.txt
 
@@ -123,14 +124,18 @@ SLICE_EQUIV := $(BUILD)/fpb_slice/equiv
 equiv-slice: $(SLICE_EQUIV)/passed
 
 $(SLICE_EQUIV)/passed: $(SLICE_PLACE)/fpb_slice.def
-	$(call equivalence,fpb_slice,$(SLICE_PLACE)/fpb_slice.v,$(SLICE_SYNTH)/stages,$(SLICE_EQUIV),$(SLICE_SOURCES),\
-	  $(SLICE_SLOW_LIBS))
+	$(call equivalence,fpb_slice,$(SLICE_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_PLACE)/fpb_slice.v,$(SLICE_EQUIV),\
+	  $(SLICE_SOURCES),$(SLICE_SLOW_LIBS))
 	touch $@
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(SLICE_PLACE)/fpb_slice.def
 	python3 scripts/check_floorplan.py --def $< --config $(SLICE_CONFIG) --lef $(ASAP7_CELL_LEFS) \
 	  $(call macro_lef,fakeram_256x128)
+
+# sign-off's early checks of constraints and taps on the placed slice
+early-slice: $(SLICE_PLACE)/fpb_slice.def
+	signoff run signoff/fpb_slice.toml --early $<
 
 # picture of the placed slice
 image-slice: $(SLICE_PLACE)/fpb_slice.png
@@ -145,3 +150,5 @@ ci-flow:
 	$(MAKE) place-slice
 	$(MAKE) equiv-slice
 	$(MAKE) check-floorplan
+
+include flow/top.mk

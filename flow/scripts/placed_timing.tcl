@@ -22,20 +22,13 @@ foreach pin [get_pins -of_objects $srams -filter "direction == input"] {
     lappend sram_inputs $pin
   }
 }
-set report $::env(REPORT)
-close [open $report w]
-
-proc line {text} {
-  set out [open $::env(REPORT) a]
-  puts $out $text
-    puts $text
-}
+set report $::env(PATHS)
 
 # setup at SS
 set_clock_latency -50 $sram_clocks
-line [format "setup at SS, SRAM clocks 50 ps early: wns %.1f ps, tns %.1f ps" \
+puts [format "setup at SS, SRAM clocks 50 ps early: wns %.1f ps, tns %.1f ps" \
   [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
-report_checks -corner slow -path_delay max -group_path_count 20 -format end >> $report
+report_checks -corner slow -path_delay max -group_path_count 20 -format end > $report
 report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
 
 # hold at FF into the SRAMs
@@ -44,6 +37,6 @@ set worst 1e30
 foreach pin $sram_inputs {
   set worst [expr {min($worst, [get_property $pin slack_min])}]
 }
-line [format "hold at FF into the SRAM inputs, SRAM clocks 30 ps early: worst %.1f ps" $worst]
+puts [format "hold at FF into the SRAM inputs, SRAM clocks 30 ps early: worst %.1f ps" $worst]
 report_checks -corner fast -path_delay min -to $sram_inputs -format end -group_path_count 20 >> $report
 report_checks -corner fast -path_delay min -to $sram_inputs -digits 1 >> $report

@@ -2,8 +2,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# The net that a pin reaches back through buffers, or the pin's own net if something else drives it.
+# The net that a pin reaches back through buffers and inverters, and whether it arrives inverted.
 proc source_net {net} {
+  set inverted 0
   while {$net ne "NULL"} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -11,19 +12,20 @@ proc source_net {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return $net
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+      break
     }
+    set inverted [expr {$inverted ^ ($kind eq "INV")}]
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return $net
+  return [list $net $inverted]
 }
 
-# clock gates must take scan_en as their test enable
+# clock gates must take scan_en, upright, as their test enable
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set enable [[$inst findITerm SE] getNet]
-    if {$enable eq "NULL" || [source_net $enable] ne $scan_enable} {
+    if {$enable eq "NULL" || [source_net $enable] ne [list $scan_enable 0]} {
       utl::error FLW 110 "clock gate [$inst getName] has no scan_en on its SE pin"
     }
   }
