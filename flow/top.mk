@@ -1,0 +1,105 @@
+.PHONY: abstract-slice place-top image-top check-top timing-top
+
+# abstract of the placed slice: LEF, and Liberty written in one session per corner
+TOP_ABSTRACT := $(BUILD)/fpb_top/abstract
+SLICE_ABSTRACT_SOURCE ?= $(SLICE_RESULTS)/3_place.odb
+SLICE_VIEWS := $(TOP_ABSTRACT)/fpb_slice.lef $(TOP_ABSTRACT)/fpb_slice_slow.lib $(TOP_ABSTRACT)/fpb_slice_fast.lib
+
+abstract-slice: $(SLICE_VIEWS)
+
+$(TOP_ABSTRACT)/fpb_slice.lef $(TOP_ABSTRACT)/fpb_slice_slow.lib &: $(SLICE_ABSTRACT_SOURCE) $(SLICE_SDC) \
+    flow/fpb_top/abstract.tcl
+	mkdir -p $(@D)
+	LIBS='$(SLICE_SLOW_LIBS)' ODB=$< SDC=$(SLICE_SDC) CORNER=slow LIB=$(TOP_ABSTRACT)/fpb_slice_slow.lib \
+	  LEF=$(TOP_ABSTRACT)/fpb_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(layout) flow/fpb_top/abstract.tcl > $(TOP_ABSTRACT)/slow.log
+
+$(TOP_ABSTRACT)/fpb_slice_fast.lib: $(SLICE_ABSTRACT_SOURCE) $(SLICE_SDC) flow/fpb_top/abstract.tcl $(FAST_SRAM_LIB)
+	mkdir -p $(@D)
+	LIBS='$(SLICE_FAST_LIBS)' ODB=$< SDC=$(SLICE_SDC) CORNER=fast LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(layout) flow/fpb_top/abstract.tcl > $(TOP_ABSTRACT)/fast.log
+
+# fast-corner copies of the SRAM views
+TOP_MACRO_LIBS := $(BUILD)/fpb_top/lib
+TOP_FAST_SRAM_LIBS := $(TOP_MACRO_LIBS)/fakeram_256x128_fast.lib $(TOP_MACRO_LIBS)/fakeram7_2048x39_fast.lib
+
+$(TOP_MACRO_LIBS)/%_fast.lib: $(ASAP7_LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed 's/^library( *$* *)/library($*_fast)/' $< > $@
+
+# top layout through placement
+TOP_WORK := $(abspath $(BUILD)/fpb_top/orfs)
+TOP_RESULTS := $(TOP_WORK)/results/asap7/fpb_top/base
+TOP_PLACE := $(BUILD)/fpb_top/place
+TOP_CONFIG := flow/fpb_top/config.mk
+ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) ABSTRACT_DIR=$(abspath $(TOP_ABSTRACT)) \
+  MACRO_LIB_DIR=$(abspath $(TOP_MACRO_LIBS)) $(ORFS_TOOL_VARS) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# A stage reruns, with all after it, when its netlist, views, constraints or scripts change.
+TOP_STAGE_INPUTS_1_synth := $(TOP_NETLIST) $(SLICE_VIEWS) $(wildcard constraints/fpb_top.*.sdc)
+TOP_STAGE_INPUTS_2_1_floorplan := $(TOP_CONFIG) flow/fpb_top/floorplan.tcl flow/scripts/scan_swap.tcl
+TOP_STAGE_INPUTS_2_2_floorplan_macro := flow/fpb_top/keepout.tcl flow/fpb_top/macros.tcl
+TOP_STAGE_INPUTS_2_3_floorplan_tapcell := flow/scripts/tapcell.tcl
+TOP_STAGE_INPUTS_2_4_floorplan_pdn := flow/fpb_top/pdn.tcl flow/fpb_top/bumps.tcl
+TOP_STAGE_INPUTS_3_1_place_gp_skip_io := flow/scripts/scan_stitch.tcl
+TOP_STAGE_INPUTS_3_2_place_iop := flow/fpb_top/pins.tcl
+TOP_STAGES := $(patsubst TOP_STAGE_INPUTS_%,%,$(filter TOP_STAGE_INPUTS_%,$(.VARIABLES)))
+
+$(TOP_WORK)/stamps/%: $$(TOP_STAGE_INPUTS_$$*)
+	mkdir -p $(@D) $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/$*.odb
+	touch $@
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	echo "source $(abspath $<)" > $@
+
+place-top: $(TOP_PLACE)/fpb_top.def $(TOP_PLACE)/timing.txt
+
+TOP_SLOW_LIBS = $(ASAP7_SLOW_LIBS) $(call macro_lib,fakeram_256x128) $(call macro_lib,fakeram7_2048x39) \
+  $(TOP_ABSTRACT)/fpb_slice_slow.lib
+TOP_FAST_LIBS = $(ASAP7_FAST_LIBS) $(abspath $(TOP_FAST_SRAM_LIBS)) $(TOP_ABSTRACT)/fpb_slice_fast.lib
+TOP_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lef,fakeram_256x128) \
+  $(call macro_lef,fakeram7_2048x39) $(TOP_ABSTRACT)/fpb_slice.lef
+
+# each saved stage also as DEF and netlist
+TOP_SAVED := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan 3_3_place_gp 3_place
+
+$(TOP_PLACE)/fpb_top.def: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_FAST_SRAM_LIBS) \
+    $(addprefix $(TOP_WORK)/stamps/,$(TOP_STAGES))
+	$(ORFS_TOP) place
+	mkdir -p $(@D)
+	for stage in $(TOP_SAVED); do \
+	  ODB=$(TOP_RESULTS)/$$stage.odb DEF=$(TOP_PLACE)/$$stage.def VERILOG=$(TOP_PLACE)/$$stage.v \
+	    $(layout) flow/scripts/write_def.tcl > $(TOP_PLACE)/$$stage.log; \
+	done
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_RESULTS)/power_sources.tsv $(@D)/
+	cp $(TOP_PLACE)/3_place.v $(TOP_PLACE)/fpb_top.v
+	cp $(TOP_PLACE)/3_place.def $@
+
+# placed timing at SS, and hold at FF, in the functional mode
+timing-top: $(TOP_PLACE)/timing.txt
+
+$(TOP_PLACE)/timing.txt: $(TOP_PLACE)/fpb_top.def flow/fpb_top/timing.tcl
+	SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' ODB=$(TOP_RESULTS)/3_place.odb SDC=$(TOP_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORTS=$(TOP_PLACE) $(layout) flow/fpb_top/timing.tcl > $(TOP_PLACE)/timing.log
+	grep -E '^(setup|hold|congestion)' $(TOP_PLACE)/timing.log > $@
+	cat $@
+
+# floorplan targets on the placed top
+check-top: $(TOP_PLACE)/fpb_top.def
+	python3 scripts/check_top_floorplan.py --def $< --lef $(TOP_LEFS)
+
+# picture of the placed top
+image-top: $(TOP_PLACE)/fpb_top.png
+
+$(TOP_PLACE)/fpb_top.png: $(TOP_PLACE)/fpb_top.def
+	QT_QPA_PLATFORM=offscreen LEFS='$(TOP_LEFS)' DEF=$< IMAGE=$@ RESOLUTION=0.4 \
+	  openroad -exit -no_splash flow/scripts/save_image.tcl > $(TOP_PLACE)/image.log 2>&1
