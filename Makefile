@@ -13,7 +13,7 @@ include tools/tools.mk
 
 RTL := $(wildcard rtl/*.sv)
 
-.PHONY: synth-slice place-slice synth-top ci-flow check-floorplan timing-slice equiv-slice image-slice early-slice
+.PHONY: synth-slice place-slice synth-top ci-flow check-floorplan timing-slice equiv-slice image-slice early-slice congestion-slice
 
 # slice synthesis
 SLICE_SYNTH := $(BUILD)/fpb_slice/synth
@@ -117,6 +117,14 @@ $(SLICE_PLACE)/timing.txt: $(SLICE_PLACE)/fpb_slice.def flow/scripts/placed_timi
 	cat $@
 
 timing-slice: $(SLICE_PLACE)/timing.txt
+
+# global routing congestion of the placed slice
+congestion-slice: $(SLICE_PLACE)/congestion.rpt
+
+$(SLICE_PLACE)/congestion.rpt: $(SLICE_PLACE)/fpb_slice.def flow/scripts/congestion.tcl
+	ODB=$(SLICE_RESULTS)/3_place.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 REPORT=$@ \
+	  $(layout) -threads $(THREADS) flow/scripts/congestion.tcl > $(SLICE_PLACE)/congestion.log
+	grep -A10 'Final congestion report' $(SLICE_PLACE)/congestion.log
 
 # equivalence of the placed netlist with the RTL
 SLICE_EQUIV := $(BUILD)/fpb_slice/equiv

@@ -415,3 +415,14 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF, as
 on the south edge in stretches by interface, from west to east: configuration, identity and reset; pixels and status;
 ``clk`` at the middle; scan; requests; fill. The east end faces the centre of the quad in all four placements, so the
 fill and request buses have the shortest run to the arbiter's side of the top.
+
+Slice floorplan as placed
+-------------------------
+
+The slice keeps the planned width of 182 um, which the SRAM row needs (eight macros of 16.72 um and a pin channel of
+about 12 um inside each facing pair), and takes its height from the netlist. The core is sized for 54% utilization of
+cells, taps and SRAMs, with every flop counted as its scan twin. The first synthesis of the full slice gave 56,142
+cells and about 9,000 um2 of cells with scan flops, against 25,000 cells and 3,300 um2 planned, so the core is about
+182 x 205 um instead of 182 x 147 um. The logic region between the SRAM row and the port edge is then about 120 um
+deep instead of 63 um, and the top's quad grows by the same amount in each slice row. The pin channels are narrower
+than 14 um, so they hold no rows, get no taps and stay free for the SRAM wires.
