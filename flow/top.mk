@@ -7,15 +7,19 @@ SLICE_VIEWS := $(TOP_ABSTRACT)/fpb_slice.lef $(TOP_ABSTRACT)/fpb_slice_slow.lib 
 
 abstract-slice: $(SLICE_VIEWS)
 
-$(TOP_ABSTRACT)/fpb_slice.lef $(TOP_ABSTRACT)/fpb_slice_slow.lib &: $(SLICE_ABSTRACT_SOURCE) $(SLICE_SDC) \
-    flow/fpb_top/abstract.tcl
+# Both corners read one copy of the slice's database, which its own flow may rewrite at any time.
+$(TOP_ABSTRACT)/fpb_slice.odb: $(SLICE_ABSTRACT_SOURCE)
 	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_ABSTRACT)/fpb_slice.lef $(TOP_ABSTRACT)/fpb_slice_slow.lib &: $(TOP_ABSTRACT)/fpb_slice.odb $(SLICE_SDC) \
+    flow/fpb_top/abstract.tcl
 	LIBS='$(SLICE_SLOW_LIBS)' ODB=$< SDC=$(SLICE_SDC) CORNER=slow LIB=$(TOP_ABSTRACT)/fpb_slice_slow.lib \
 	  LEF=$(TOP_ABSTRACT)/fpb_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(layout) flow/fpb_top/abstract.tcl > $(TOP_ABSTRACT)/slow.log
 
-$(TOP_ABSTRACT)/fpb_slice_fast.lib: $(SLICE_ABSTRACT_SOURCE) $(SLICE_SDC) flow/fpb_top/abstract.tcl $(FAST_SRAM_LIB)
-	mkdir -p $(@D)
+$(TOP_ABSTRACT)/fpb_slice_fast.lib: $(TOP_ABSTRACT)/fpb_slice.odb $(SLICE_SDC) flow/fpb_top/abstract.tcl \
+    $(FAST_SRAM_LIB)
 	LIBS='$(SLICE_FAST_LIBS)' ODB=$< SDC=$(SLICE_SDC) CORNER=fast LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(layout) flow/fpb_top/abstract.tcl > $(TOP_ABSTRACT)/fast.log
 
@@ -46,6 +50,7 @@ TOP_STAGE_INPUTS_2_3_floorplan_tapcell := flow/scripts/tapcell.tcl
 TOP_STAGE_INPUTS_2_4_floorplan_pdn := flow/fpb_top/pdn.tcl flow/fpb_top/bumps.tcl
 TOP_STAGE_INPUTS_3_1_place_gp_skip_io := flow/scripts/scan_stitch.tcl
 TOP_STAGE_INPUTS_3_2_place_iop := flow/fpb_top/pins.tcl
+TOP_STAGE_INPUTS_3_5_place_dp := flow/fpb_top/repair.tcl
 TOP_STAGES := $(patsubst TOP_STAGE_INPUTS_%,%,$(filter TOP_STAGE_INPUTS_%,$(.VARIABLES)))
 
 $(TOP_WORK)/stamps/%: $$(TOP_STAGE_INPUTS_$$*)
@@ -61,7 +66,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 	mkdir -p $(@D)
 	echo "source $(abspath $<)" > $@
 
-place-top: $(TOP_PLACE)/fpb_top.def $(TOP_PLACE)/timing.txt
+place-top: $(TOP_PLACE)/fpb_top.def $(TOP_PLACE)/timing.txt $(TOP_PLACE)/congestion.txt
 
 TOP_SLOW_LIBS = $(ASAP7_SLOW_LIBS) $(call macro_lib,fakeram_256x128) $(call macro_lib,fakeram7_2048x39) \
   $(TOP_ABSTRACT)/fpb_slice_slow.lib
@@ -90,12 +95,19 @@ timing-top: $(TOP_PLACE)/timing.txt
 $(TOP_PLACE)/timing.txt: $(TOP_PLACE)/fpb_top.def flow/fpb_top/timing.tcl
 	SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' ODB=$(TOP_RESULTS)/3_place.odb SDC=$(TOP_SDC) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) REPORTS=$(TOP_PLACE) $(layout) flow/fpb_top/timing.tcl > $(TOP_PLACE)/timing.log
-	grep -E '^(setup|hold|congestion)' $(TOP_PLACE)/timing.log > $@
+	grep -E '^(setup|hold)' $(TOP_PLACE)/timing.log > $@
+	cat $@
+
+# global routing of the placed top, for its crowding only
+$(TOP_PLACE)/congestion.txt: $(TOP_PLACE)/fpb_top.def flow/fpb_top/congestion.tcl
+	ODB=$(TOP_RESULTS)/3_place.odb REPORTS=$(TOP_PLACE) $(layout) -threads $(THREADS) flow/fpb_top/congestion.tcl \
+	  > $(TOP_PLACE)/congestion.log
+	grep -E -A12 'Final congestion report' $(TOP_PLACE)/congestion.log > $@
 	cat $@
 
 # floorplan targets on the placed top
 check-top: $(TOP_PLACE)/fpb_top.def
-	python3 scripts/check_top_floorplan.py --def $< --lef $(TOP_LEFS)
+	python3 scripts/check_top_floorplan.py --def $< --config $(TOP_CONFIG) --lef $(TOP_LEFS)
 
 # picture of the placed top
 image-top: $(TOP_PLACE)/fpb_top.png
