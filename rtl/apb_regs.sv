@@ -92,6 +92,7 @@ module apb_regs (
   logic             commit_refused;
   logic             commit_finished;
   logic             commit_accepted;
+  logic             commit_ok_held;
   logic [31:0]      read_data;
 
   // main-domain reset as seen from the apb side
@@ -164,7 +165,7 @@ module apb_regs (
   assign commit_start = commit_state == COMMIT_STORED;
   assign commit_send = commit_store && !commit_refused;
   assign commit_finished = commit_state == COMMIT_SENT && commit_done;
-  assign commit_accepted = commit_finished && commit_ok;
+  assign commit_accepted = commit_finished && commit_ok_held;
   assign commit_data = {mesh_addr, mesh_data[3], mesh_data[2], mesh_data[1], mesh_data[0]};
 
   always_ff @(posedge pclk) begin
@@ -192,9 +193,16 @@ module apb_regs (
     end
   end
 
+  // commit answer
+  // The main domain holds its answer from before it acknowledges, and the acknowledge passes two synchronizer stages,
+  // so this copy is settled by the time commit_done is seen.
+  always_ff @(posedge pclk) begin
+    commit_ok_held <= commit_ok;
+  end
+
   // response
   assign apb_pready = rst_n && (!commit_access || commit_refused || commit_finished);
-  assign apb_pslverr = access && apb_pready && (!mapped || commit_refused || (commit_finished && !commit_ok));
+  assign apb_pslverr = access && apb_pready && (!mapped || commit_refused || (commit_finished && !commit_ok_held));
   assign apb_prdata = read_data;
   assign write = access && apb_pwrite && apb_pready && !commit_access;
 

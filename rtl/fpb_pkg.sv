@@ -7,15 +7,6 @@ package fpb_pkg;
   parameter int SLICE_SCAN_CHAINS = 4;
   parameter int TOP_SCAN_CHAINS = 4 * SLICE_SCAN_CHAINS + 1;
 
-  // geometry limits
-  parameter int SRC_MAX_WIDTH = 2048;
-  parameter int SRC_MAX_HEIGHT = 2048;
-  parameter int DISP_MAX_WIDTH = 3840;
-  parameter int DISP_MAX_HEIGHT = 3840;
-  parameter int MESH_PITCH_LOG2 = 7;
-  parameter int MESH_VERTICES = 32;
-  parameter int CHUNK_PIXELS = 128;
-
   // request and fill levels
   typedef enum logic [1:0] {
     LEVEL0 = 2'd0,
@@ -27,24 +18,6 @@ package fpb_pkg;
   // dram layout of one frame buffer
   parameter logic [39:0] LEVEL1_OFFSET = 40'h000_0100_0000;
   parameter logic [39:0] LEVEL2_OFFSET = 40'h000_0140_0000;
-  parameter int LEVEL0_PITCH_LOG2 = 13;
-
-  // pixel channels
-  function automatic logic [9:0] red(input logic [31:0] pixel);
-    return pixel[29:20];
-  endfunction
-
-  function automatic logic [9:0] green(input logic [31:0] pixel);
-    return pixel[19:10];
-  endfunction
-
-  function automatic logic [9:0] blue(input logic [31:0] pixel);
-    return pixel[9:0];
-  endfunction
-
-  function automatic logic [31:0] pack_pixel(input logic [9:0] r, input logic [9:0] g, input logic [9:0] b);
-    return {2'b00, r, g, b};
-  endfunction
 
   // level-0 gaze window, chunk granular
   function automatic logic gaze_chunk(

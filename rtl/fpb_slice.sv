@@ -73,6 +73,42 @@ module fpb_slice
   logic         src_clamp;
   logic         mix_busy;
 
+  logic         start_q;
+  logic [1:0]   slice_id_q;
+  logic [11:0]  disp_width_q;
+  logic [11:0]  disp_height_q;
+  logic [11:0]  src_width_q;
+  logic [11:0]  src_height_q;
+  logic [11:0]  gaze_x_q;
+  logic [11:0]  gaze_y_q;
+  logic [11:0]  radius0_q;
+  logic [11:0]  radius1_q;
+  logic [15:0]  scale0_q;
+  logic [15:0]  scale1_q;
+
+  // configuration input register
+  // The settings are static from cfg_start to the end of the frame, so the start is delayed by the same cycle and the
+  // slice's logic sees only registered settings.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+    end
+    else begin
+      start_q <= cfg_start;
+    end
+    slice_id_q <= slice_id;
+    disp_width_q <= cfg_disp_width;
+    disp_height_q <= cfg_disp_height;
+    src_width_q <= cfg_src_width;
+    src_height_q <= cfg_src_height;
+    gaze_x_q <= cfg_gaze_x;
+    gaze_y_q <= cfg_gaze_y;
+    radius0_q <= cfg_radius0;
+    radius1_q <= cfg_radius1;
+    scale0_q <= cfg_scale0;
+    scale1_q <= cfg_scale1;
+  end
+
   // fill input register, on the free-running clock because fill has no ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +125,7 @@ module fpb_slice
 
   // slice clock gate
   // The gate is forced open in reset so that every register of the slice sees the reset edges.
-  assign slice_enable = cfg_enable | cfg_start | mix_busy | src_busy | src_reads_pending | ~rst_n;
+  assign slice_enable = cfg_enable | cfg_start | start_q | mix_busy | src_busy | src_reads_pending | ~rst_n;
 
   clock_gate u_cg_slice (
     .clk         (clk),
@@ -106,7 +142,7 @@ module fpb_slice
       sts_clamp <= 1'b0;
     end
     else begin
-      sts_idle <= ~(cfg_start | mix_busy | src_busy | src_reads_pending);
+      sts_idle <= ~(cfg_start | start_q | mix_busy | src_busy | src_reads_pending);
       if (cfg_start) begin
         sts_read_err <= 1'b0;
         sts_clamp <= 1'b0;
@@ -125,15 +161,15 @@ module fpb_slice
     .clk            (gated_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .slice_id       (slice_id),
-    .start          (cfg_start),
-    .cfg_disp_width (cfg_disp_width),
-    .cfg_disp_height(cfg_disp_height),
-    .cfg_src_width  (cfg_src_width),
-    .cfg_src_height (cfg_src_height),
-    .cfg_gaze_x     (cfg_gaze_x),
-    .cfg_gaze_y     (cfg_gaze_y),
-    .cfg_radius0    (cfg_radius0),
+    .slice_id       (slice_id_q),
+    .start          (start_q),
+    .cfg_disp_width (disp_width_q),
+    .cfg_disp_height(disp_height_q),
+    .cfg_src_width  (src_width_q),
+    .cfg_src_height (src_height_q),
+    .cfg_gaze_x     (gaze_x_q),
+    .cfg_gaze_y     (gaze_y_q),
+    .cfg_radius0    (radius0_q),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
     .req_level      (req_level),
@@ -166,16 +202,16 @@ module fpb_slice
   collapse u_collapse (
     .clk            (gated_clk),
     .rst_n          (rst_n),
-    .start          (cfg_start),
-    .half           (slice_id[0]),
-    .cfg_disp_width (cfg_disp_width),
-    .cfg_disp_height(cfg_disp_height),
-    .cfg_gaze_x     (cfg_gaze_x),
-    .cfg_gaze_y     (cfg_gaze_y),
-    .cfg_radius0    (cfg_radius0),
-    .cfg_radius1    (cfg_radius1),
-    .cfg_scale0     (cfg_scale0),
-    .cfg_scale1     (cfg_scale1),
+    .start          (start_q),
+    .half           (slice_id_q[0]),
+    .cfg_disp_width (disp_width_q),
+    .cfg_disp_height(disp_height_q),
+    .cfg_gaze_x     (gaze_x_q),
+    .cfg_gaze_y     (gaze_y_q),
+    .cfg_radius0    (radius0_q),
+    .cfg_radius1    (radius1_q),
+    .cfg_scale0     (scale0_q),
+    .cfg_scale1     (scale1_q),
     .s2_valid       (s2_valid),
     .s2_ready       (s2_ready),
     .s2_data        (s2_data),
