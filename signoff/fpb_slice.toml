@@ -16,3 +16,20 @@ sdc = ["constraints/fpb_slice.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+
+# slice port budgets: 40% of the period outside the slice in each direction (plan, "Slice port budgets")
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

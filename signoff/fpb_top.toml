@@ -15,6 +15,11 @@ name = "shift"
 sdc = ["constraints/fpb_top.shift.sdc"]
 
 [[macro]]
+name = "fpb_slice"
+lef = "build/fpb_top/abstract/fpb_slice.lef"
+lib = { slow = "build/fpb_top/abstract/fpb_slice_slow.lib", fast = "build/fpb_top/abstract/fpb_slice_fast.lib" }
+
+[[macro]]
 name = "fakeram_256x128"
 
 [[macro]]
