@@ -22,3 +22,10 @@ layout = $(LAYOUT_EXE) -exit -no_splash
 # equivalence of a layout's netlist with the RTL, by way of the synthesized netlist, with scan_en held at 0:
 # $(call equivalence,TOP,SYNTH_NETLIST,STAGES,LAYOUT_NETLIST,WORK,SOURCES,LIBERTY)
 equivalence = EQUIV_LIBERTY='$(7)' EQUIV_THREADS=$(THREADS) $(TOOLS_DIR)/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6)
+
+# every tool of the flow is on the path
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_EXE) $(LAYOUT_EXE) $(EQUIV_EXE) $(SIM_EXE); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
