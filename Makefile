@@ -7,6 +7,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 BUILD := build
+PYTHON ?= /usr/bin/python3
 
 include flow/asap7.mk
 include tools/tools.mk
@@ -138,7 +139,7 @@ $(SLICE_EQUIV)/passed: $(SLICE_PLACE)/fpb_slice.def
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(SLICE_PLACE)/fpb_slice.def
-	python3 scripts/check_floorplan.py --def $< --config $(SLICE_CONFIG) --lef $(ASAP7_CELL_LEFS) \
+	$(PYTHON) scripts/check_floorplan.py --def $< --config $(SLICE_CONFIG) --lef $(ASAP7_CELL_LEFS) \
 	  $(call macro_lef,fakeram_256x128)
 
 # sign-off's early checks of constraints and taps on the placed slice
@@ -160,3 +161,23 @@ ci-flow:
 	$(MAKE) check-floorplan
 
 include flow/top.mk
+
+.PHONY: test cases check-cases early-top
+
+# the landing test that CI runs
+test:
+	THREADS=$(THREADS) PYTHON=$(PYTHON) scripts/run_tests.sh
+
+# test cases written by the reference model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+check-cases:
+	rm -rf $(BUILD)/ci/cases
+	mkdir -p $(BUILD)/ci
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/ci/cases > $(BUILD)/ci/cases.log
+	diff -r -q $(BUILD)/ci/cases tests/cases
+
+# sign-off's early checks of the top's constraints on its synthesized netlist
+early-top: $(TOP_NETLIST) $(SLICE_VIEWS)
+	signoff run signoff/fpb_top.toml --early $(TOP_NETLIST)
