@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/collapse.sv",
     "rtl/coordinate_stepper.sv",
+    "rtl/fetch_coarse.sv",
     "rtl/fetch_ctl.sv",
     "rtl/fetch_level.sv",
     "rtl/fpb_slice.sv",

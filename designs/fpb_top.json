@@ -13,6 +13,7 @@
     "rtl/collapse.sv",
     "rtl/coordinate_stepper.sv",
     "rtl/disp_merge.sv",
+    "rtl/fetch_coarse.sv",
     "rtl/fetch_ctl.sv",
     "rtl/fetch_level.sv",
     "rtl/fill_pipe.sv",

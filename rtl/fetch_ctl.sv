@@ -72,13 +72,32 @@ module fetch_ctl
 
   logic                                 mine;
   logic [2:0]                           beat_valid;
-  logic [2:0]                           run_valid;
-  logic [2:0]                           run_ready;
-  logic [2:0][10:0]                     run_row;
-  logic [2:0][7:0]                      run_group;
-  logic [2:0][3:0]                      run_len;
-  logic [2:0]                           pending;
-  logic [2:0]                           level_clamp;
+  logic                                 run0_valid;
+  logic                                 run0_ready;
+  logic [10:0]                          run0_row;
+  logic [7:0]                           run0_group;
+  logic [3:0]                           run0_len;
+  logic                                 coarse_valid;
+  logic                                 coarse_ready;
+  logic                                 coarse_two;
+  logic [10:0]                          coarse_row;
+  logic [7:0]                           coarse_group;
+  logic [3:0]                           coarse_len;
+  logic [3:0][15:0][5:0]                offset0;
+  logic [1:0][3:0][15:0][4:0]           coarse_offset;
+  logic                                 coarse_done;
+  logic [4:0]                           coarse_cell;
+  logic [11:0]                          coarse_pass;
+  logic [3:0]                           coarse_chunk;
+  logic [7:0]                           coarse_count;
+  logic                                 coarse_load;
+  logic                                 coarse_next;
+  logic                                 coarse_prefetch;
+  logic                                 coarse_retry;
+  logic [1:0]                           pending;
+  logic                                 pending0;
+  logic                                 clamp0;
+  logic                                 clamp_coarse;
   logic                                 load;
 
   // beats of this slice
@@ -96,25 +115,24 @@ module fetch_ctl
     end
     else begin
       read_err <= mine && fill_err;
-      clamp <= |level_clamp;
+      clamp <= clamp0 || clamp_coarse;
     end
   end
 
-  assign reads_pending = |pending || mesh_pending;
+  assign reads_pending = pending0 || |pending || mesh_pending;
 
-  // request register: mesh rows first, then levels 0, 1 and 2
+  // request register: mesh rows first, then level 0, then the coarse levels
   assign load = !req_valid || req_ready;
   assign mesh_req_ready = load && mesh_req_valid;
-  assign run_ready[0] = load && !mesh_req_valid && run_valid[0];
-  assign run_ready[1] = load && !mesh_req_valid && !run_valid[0] && run_valid[1];
-  assign run_ready[2] = load && !mesh_req_valid && !run_valid[0] && !run_valid[1] && run_valid[2];
+  assign run0_ready = load && !mesh_req_valid && run0_valid;
+  assign coarse_ready = load && !mesh_req_valid && !run0_valid && coarse_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
     end
     else if (load) begin
-      req_valid <= mesh_req_valid || |run_valid;
+      req_valid <= mesh_req_valid || run0_valid || coarse_valid;
     end
   end
 
@@ -126,92 +144,147 @@ module fetch_ctl
         req_group <= 8'd0;
         req_len <= 4'd3;
       end
-      else if (run_valid[0]) begin
+      else if (run0_valid) begin
         req_level <= LEVEL0;
-        req_row <= run_row[0];
-        req_group <= run_group[0];
-        req_len <= run_len[0];
-      end
-      else if (run_valid[1]) begin
-        req_level <= LEVEL1;
-        req_row <= run_row[1];
-        req_group <= run_group[1];
-        req_len <= run_len[1];
+        req_row <= run0_row;
+        req_group <= run0_group;
+        req_len <= run0_len;
       end
       else begin
-        req_level <= LEVEL2;
-        req_row <= run_row[2];
-        req_group <= run_group[2];
-        req_len <= run_len[2];
+        req_level <= coarse_two ? LEVEL2 : LEVEL1;
+        req_row <= coarse_row;
+        req_group <= coarse_group;
+        req_len <= coarse_len;
       end
     end
   end
 
-  // one fetch walker per level
-  for (genvar l = 0; l < 3; l++) begin : g_fetch
-    localparam int OFFSET_BITS = l == 0 ? 6 : 5;
-    logic [3:0][15:0][OFFSET_BITS-1:0] offset;
+  // level 0 has its own fetch walker
+  fetch_level #(
+    .LEVEL (0)
+  ) u_level0 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (start),
+    .chunks        (chunks),
+    .first_chunk   (first_chunk),
+    .disp_height   (disp_height),
+    .gaze_x        (gaze_x),
+    .gaze_y        (gaze_y),
+    .radius0       (radius0),
+    .column_last   (column_last[0]),
+    .row_last      (row_last[0]),
+    .cmd_valid     (cmd_valid[0]),
+    .cmd_ready     (cmd_ready[0]),
+    .cmd_pass      (cmd_pass[0]),
+    .cmd_chunk     (cmd_chunk[0]),
+    .cmd_count     (cmd_count[0]),
+    .cmd_load      (cmd_load[0]),
+    .cmd_next      (cmd_next[0]),
+    .cmd_prefetch  (cmd_prefetch[0]),
+    .cmd_retry     (cmd_retry[0]),
+    .sample_valid  (sample_valid[0]),
+    .sample_u      (sample_u[0]),
+    .sample_v      (sample_v[0]),
+    .sample_last   (sample_last[0]),
+    .sample_rising (sample_rising[0]),
+    .walker_done   (walker_done[0]),
+    .walker_cell   (walker_cell[0]),
+    .run_valid     (run0_valid),
+    .run_ready     (run0_ready),
+    .run_row       (run0_row),
+    .run_group     (run0_group),
+    .run_len       (run0_len),
+    .beat_valid    (beat_valid[0]),
+    .beat_last     (fill_last),
+    .write_valid   (write_valid[0]),
+    .write_parity  (write_parity[0]),
+    .write_addr    (write_addr[0]),
+    .slot_valid    (slot_valid[0]),
+    .slot_filled   (slot_filled[0]),
+    .slot_pass     (slot_pass[0]),
+    .slot_chunk    (slot_chunk[0]),
+    .slot_first    (slot_first[0]),
+    .slot_size     (slot_size[0]),
+    .slot_load     (slot_load[0]),
+    .slot_more     (slot_more[0]),
+    .slot_clamped  (slot_clamped[0]),
+    .slot_offset   (offset0),
+    .slot_free     (slot_free[0]),
+    .pending       (pending0),
+    .clamp         (clamp0),
+    .idle          (fetch_idle[0])
+  );
 
-    fetch_level #(
-      .LEVEL (l)
-    ) u_level (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .start         (start),
-      .chunks        (chunks),
-      .first_chunk   (first_chunk),
-      .disp_height   (disp_height),
-      .gaze_x        (gaze_x),
-      .gaze_y        (gaze_y),
-      .radius0       (radius0),
-      .column_last   (column_last[l]),
-      .row_last      (row_last[l]),
-      .cmd_valid     (cmd_valid[l]),
-      .cmd_ready     (cmd_ready[l]),
-      .cmd_pass      (cmd_pass[l]),
-      .cmd_chunk     (cmd_chunk[l]),
-      .cmd_count     (cmd_count[l]),
-      .cmd_load      (cmd_load[l]),
-      .cmd_next      (cmd_next[l]),
-      .cmd_prefetch  (cmd_prefetch[l]),
-      .cmd_retry     (cmd_retry[l]),
-      .sample_valid  (sample_valid[l]),
-      .sample_u      (sample_u[l]),
-      .sample_v      (sample_v[l]),
-      .sample_last   (sample_last[l]),
-      .sample_rising (sample_rising[l]),
-      .walker_done   (walker_done[l]),
-      .walker_cell   (walker_cell[l]),
-      .run_valid     (run_valid[l]),
-      .run_ready     (run_ready[l]),
-      .run_row       (run_row[l]),
-      .run_group     (run_group[l]),
-      .run_len       (run_len[l]),
-      .beat_valid    (beat_valid[l]),
-      .beat_last     (fill_last),
-      .write_valid   (write_valid[l]),
-      .write_parity  (write_parity[l]),
-      .write_addr    (write_addr[l]),
-      .slot_valid    (slot_valid[l]),
-      .slot_filled   (slot_filled[l]),
-      .slot_pass     (slot_pass[l]),
-      .slot_chunk    (slot_chunk[l]),
-      .slot_first    (slot_first[l]),
-      .slot_size     (slot_size[l]),
-      .slot_load     (slot_load[l]),
-      .slot_more     (slot_more[l]),
-      .slot_clamped  (slot_clamped[l]),
-      .slot_offset   (offset),
-      .slot_free     (slot_free[l]),
-      .pending       (pending[l]),
-      .clamp         (level_clamp[l]),
-      .idle          (fetch_idle[l])
-    );
+  // levels 1 and 2 share one walker, chunk by chunk
+  fetch_coarse u_coarse (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (start),
+    .chunks        (chunks),
+    .disp_height   (disp_height),
+    .column_last   (column_last[2:1]),
+    .row_last      (row_last[2:1]),
+    .cmd_valid     (cmd_valid[2:1]),
+    .cmd_ready     (cmd_ready[2:1]),
+    .cmd_pass      (coarse_pass),
+    .cmd_chunk     (coarse_chunk),
+    .cmd_count     (coarse_count),
+    .cmd_load      (coarse_load),
+    .cmd_next      (coarse_next),
+    .cmd_prefetch  (coarse_prefetch),
+    .cmd_retry     (coarse_retry),
+    .sample_valid  (sample_valid[2:1]),
+    .sample_u      (sample_u[2:1]),
+    .sample_v      (sample_v[2:1]),
+    .sample_last   (sample_last[2:1]),
+    .sample_rising (sample_rising[2:1]),
+    .walker_done   (coarse_done),
+    .walker_cell   (coarse_cell),
+    .run_valid     (coarse_valid),
+    .run_ready     (coarse_ready),
+    .run_two       (coarse_two),
+    .run_row       (coarse_row),
+    .run_group     (coarse_group),
+    .run_len       (coarse_len),
+    .beat_valid    (beat_valid[2:1]),
+    .beat_last     (fill_last),
+    .write_addr    (write_addr[2:1]),
+    .slot_valid    (slot_valid[2:1]),
+    .slot_filled   (slot_filled[2:1]),
+    .slot_pass     (slot_pass[2:1]),
+    .slot_chunk    (slot_chunk[2:1]),
+    .slot_first    (slot_first[2:1]),
+    .slot_size     (slot_size[2:1]),
+    .slot_load     (slot_load[2:1]),
+    .slot_more     (slot_more[2:1]),
+    .slot_clamped  (slot_clamped[2:1]),
+    .slot_offset   (coarse_offset),
+    .slot_free     (slot_free[2:1]),
+    .pending       (pending),
+    .clamp         (clamp_coarse),
+    .idle          (fetch_idle[2:1])
+  );
 
-    for (genvar s = 0; s < 4; s++) begin : g_slot
-      for (genvar r = 0; r < 16; r++) begin : g_row
-        assign slot_offset[l][s][r] = 6'(offset[s][r]);
-      end
+  for (genvar l = 1; l < 3; l++) begin : g_coarse
+    assign cmd_pass[l] = coarse_pass;
+    assign cmd_chunk[l] = coarse_chunk;
+    assign cmd_count[l] = coarse_count;
+    assign cmd_load[l] = coarse_load;
+    assign cmd_next[l] = coarse_next;
+    assign cmd_prefetch[l] = coarse_prefetch;
+    assign cmd_retry[l] = coarse_retry;
+    assign walker_done[l] = coarse_done;
+    assign walker_cell[l] = coarse_cell;
+    assign write_valid[l] = beat_valid[l];
+    assign write_parity[l] = 1'b0;
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    for (genvar r = 0; r < 16; r++) begin : g_row
+      assign slot_offset[0][s][r] = offset0[s][r];
+      assign slot_offset[1][s][r] = 6'(coarse_offset[0][s][r]);
+      assign slot_offset[2][s][r] = 6'(coarse_offset[1][s][r]);
     end
   end
 

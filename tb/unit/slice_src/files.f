@@ -6,6 +6,7 @@ rtl/sram_256x128.sv
 rtl/coordinate_stepper.sv
 rtl/mesh_interp.sv
 rtl/fetch_level.sv
+rtl/fetch_coarse.sv
 rtl/fetch_ctl.sv
 rtl/bilinear.sv
 rtl/sample_level.sv
