@@ -1,14 +1,12 @@
 module sample_level
   import fpb_pkg::*;
 #(
-  parameter int LEVEL = 0,
   parameter int DEPTH = 8
 )
 (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     start,
-  input  logic [3:0]               chunks,
   input  logic [10:0]              column_last,
   input  logic [10:0]              row_last,
 
@@ -54,16 +52,12 @@ module sample_level
 );
 
   localparam int WB = WEIGHT_BITS;
-  localparam int SAMPLES = 128 >> LEVEL;
-  localparam int BASE = 1024 >> LEVEL;
-  localparam int OFFSET_BITS = LEVEL == 0 ? 6 : 5;
 
   // piece commands
   logic [2:0]              cmd_ptr;
   logic [2:0]              emit_ptr;
   logic [2:0]              free_ptr;
   logic [1:0]              cmd_slot;
-  logic [7:0]              cmd_end;
   logic                    uncommanded;
   logic [7:0]              emit_end;
   logic                    emit_pass_last;
@@ -131,7 +125,7 @@ module sample_level
   logic [2:0][WB-1:0]      d_g;
   logic [3:0][3:0]         pick_word;
   logic [3:0][3:0]         pick_lane;
-  logic [29:0]             word_pixel [4][2];
+  logic [29:0]             word_pixel [4];
   logic [3:0][29:0]        pixel;
   logic [29:0]             p00;
   logic [29:0]             p10;
@@ -152,20 +146,18 @@ module sample_level
 
   // one stepper command per filled slot, in slot order
   assign cmd_slot = cmd_ptr[1:0];
-  assign cmd_end = {1'b0, slot_first[cmd_slot]} + (8'd1 << slot_size[cmd_slot]);
   assign uncommanded = slot_valid[cmd_slot] && cmd_ptr - free_ptr != 3'd4;
   assign cmd_valid = uncommanded && slot_filled[cmd_slot];
   assign cmd_pass = slot_pass[cmd_slot];
   assign cmd_chunk = slot_chunk[cmd_slot];
-  assign cmd_count = (8'd1 << slot_size[cmd_slot]) +
-                     8'(LEVEL != 0 && slot_chunk[cmd_slot] == chunks - 4'd1 && cmd_end == 8'(SAMPLES));
+  assign cmd_count = 8'd1 << slot_size[cmd_slot];
   assign cmd_load = slot_first[cmd_slot] == 7'd0 && slot_load[cmd_slot];
   assign cmd_next = slot_first[cmd_slot] == 7'd0 && !slot_load[cmd_slot];
   assign cmd_prefetch = slot_first[cmd_slot] == 7'd0 && slot_more[cmd_slot];
 
   assign emit_slot = emit_ptr[1:0];
   assign emit_end = {1'b0, slot_first[emit_slot]} + (8'd1 << slot_size[emit_slot]);
-  assign emit_pass_last = emit_end == 8'(SAMPLES) && !slot_more[emit_slot];
+  assign emit_pass_last = emit_end == 8'd128 && !slot_more[emit_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -189,10 +181,10 @@ module sample_level
   assign drained = stepper_idle && !uncommanded;
 
   // integer and fraction of the level coordinate, neighbourhood clamped to the image
-  assign column = $signed(13'(sample_u[29:18+LEVEL])) - $signed(13'(BASE));
-  assign row = $signed(13'(sample_v[29:18+LEVEL])) - $signed(13'(BASE));
-  assign fraction_u = sample_u[17+LEVEL -: WB];
-  assign fraction_v = sample_v[17+LEVEL -: WB];
+  assign column = $signed(13'(sample_u[29:18])) - 13'sd1024;
+  assign row = $signed(13'(sample_v[29:18])) - 13'sd1024;
+  assign fraction_u = sample_u[17 -: WB];
+  assign fraction_v = sample_v[17 -: WB];
   assign sample_ready = ready_b;
   assign ready_b = !b_valid || ready_c;
 
@@ -219,42 +211,26 @@ module sample_level
     end
   end
 
-  // word of each read channel: level 0 reads bank (row parity, column parity), levels 1 and 2
-  // read u_win1 (pixels 0 to 3 of a group) and u_win2 (pixels 4 to 7) once for each neighbourhood row
+  // read channel x is bank (row parity x[1], column parity x[0])
   assign table_rows = slot_offset[b_slot];
   assign offset0 = table_rows[b_row0[3:0]];
   assign offset1 = table_rows[b_row1[3:0]];
 
   for (genvar x = 0; x < 4; x++) begin : g_channel
-    logic [10:0]            word_column;
-    logic [5:0]             offset;
-    logic [OFFSET_BITS-1:0] place;
-    logic [10:0]            after_row;
-    logic [7:0]             after_group;
-    logic                   after_valid;
+    logic [10:0] word_column;
+    logic [5:0]  offset;
+    logic [5:0]  place;
+    logic [10:0] after_row;
+    logic [7:0]  after_group;
+    logic        after_valid;
 
-    if (LEVEL == 0) begin : g_banked
-      assign b_used[x] = (b_row0[0] == x[1] || b_row1[0] == x[1]) && (b_column0[0] == x[0] || b_column1[0] == x[0]);
-      assign b_row[x] = b_row0[0] == x[1] ? b_row0 : b_row1;
-      assign word_column = b_column0[0] == x[0] ? b_column0 : b_column1;
-      assign offset = b_row0[0] == x[1] ? offset0 : offset1;
-    end
-    else begin : g_shared
-      assign b_used[x] = b_column0[2] == x[1] || b_column1[2] == x[1];
-      assign b_row[x] = x[0] ? b_row1 : b_row0;
-      assign word_column = b_column0[2] == x[1] ? b_column0 : b_column1;
-      assign offset = x[0] ? offset1 : offset0;
-    end
-
+    assign b_used[x] = (b_row0[0] == x[1] || b_row1[0] == x[1]) && (b_column0[0] == x[0] || b_column1[0] == x[0]);
+    assign b_row[x] = b_row0[0] == x[1] ? b_row0 : b_row1;
+    assign word_column = b_column0[0] == x[0] ? b_column0 : b_column1;
+    assign offset = b_row0[0] == x[1] ? offset0 : offset1;
     assign b_group[x] = 8'(word_column >> 3);
-    assign place = OFFSET_BITS'(b_group[x]) - OFFSET_BITS'(offset);
-
-    if (LEVEL == 0) begin : g_address_banked
-      assign b_addr[x] = {b_slot, place};
-    end
-    else begin : g_address_shared
-      assign b_addr[x] = {LEVEL == 2, b_slot, place};
-    end
+    assign place = 6'(b_group[x]) - offset;
+    assign b_addr[x] = {b_slot, place};
 
     // compare with the words held after this cycle's reads
     assign after_row = read_grant[x] ? c_row[x] : keep_row[x];
@@ -365,27 +341,18 @@ module sample_level
   // pixel selects are decoded a cycle early, so that the held words pass two one-hot selects only
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      pick_word[k] <= 4'd1 << (LEVEL == 0 ? {k[1] ? d_row1[1] : d_row0[1], k[0] ? d_column1[1][0] : d_column0[1][0]} :
-                                            {k[0] ? d_column1[1][2] : d_column0[1][2], k[1]});
-      if (LEVEL == 0) begin
-        pick_lane[k] <= 4'd1 << (d_column0[1][0] == k[0] ? d_column0[1][2:1] : d_column1[1][2:1]);
-      end
-      else begin
-        pick_lane[k] <= 4'd1 << (k[0] ? d_column1[1][1:0] : d_column0[1][1:0]);
-      end
+      pick_word[k] <= 4'd1 << {k[1] ? d_row1[1] : d_row0[1], k[0] ? d_column1[1][0] : d_column0[1][0]};
+      pick_lane[k] <= 4'd1 << (d_column0[1][0] == k[0] ? d_column0[1][2:1] : d_column1[1][2:1]);
     end
   end
 
-  // level 0: one lane of each bank, then a bank for each pixel; levels 1 and 2: the lanes of both
-  // neighbourhood columns in each word, then a word for each pixel
+  // one lane of each bank, then a bank for each pixel
   for (genvar w = 0; w < 4; w++) begin : g_word
-    for (genvar h = 0; h < 2; h++) begin : g_column
-      always_comb begin
-        word_pixel[w][h] = '0;
-        for (int k = 0; k < 4; k++) begin
-          if (pick_lane[LEVEL == 0 ? w : h][k]) begin
-            word_pixel[w][h] = word_pixel[w][h] | keep_word[w][32 * k +: 30];
-          end
+    always_comb begin
+      word_pixel[w] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (pick_lane[w][k]) begin
+          word_pixel[w] = word_pixel[w] | keep_word[w][32 * k +: 30];
         end
       end
     end
@@ -396,7 +363,7 @@ module sample_level
       pixel[k] = '0;
       for (int w = 0; w < 4; w++) begin
         if (pick_word[k][w]) begin
-          pixel[k] = pixel[k] | word_pixel[w][LEVEL == 0 ? 0 : k % 2];
+          pixel[k] = pixel[k] | word_pixel[w];
         end
       end
     end

@@ -123,13 +123,11 @@ module sampler
 
   // level 0 runs on the gated clock of the level-0 path
   sample_level #(
-    .LEVEL (0),
     .DEPTH (8)
   ) u_level0 (
     .clk          (clk_sample0),
     .rst_n        (rst_n),
     .start        (start),
-    .chunks       (chunks),
     .column_last  (column_last[0]),
     .row_last     (row_last[0]),
     .slot_valid   (slot_valid[0]),
