@@ -4,6 +4,7 @@
     "rtl/fpb_pkg.sv",
     "rtl/bilinear.sv",
     "rtl/clock_gate.sv",
+    "rtl/coarse_stepper.sv",
     "rtl/collapse.sv",
     "rtl/coordinate_stepper.sv",
     "rtl/fetch_coarse.sv",

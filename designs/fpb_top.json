@@ -10,6 +10,7 @@
     "rtl/cam_rx.sv",
     "rtl/cfg_cross.sv",
     "rtl/clock_gate.sv",
+    "rtl/coarse_stepper.sv",
     "rtl/collapse.sv",
     "rtl/coordinate_stepper.sv",
     "rtl/disp_merge.sv",

@@ -9,20 +9,21 @@ module fetch_coarse
   input  logic [1:0][10:0]              column_last,
   input  logic [1:0][10:0]              row_last,
 
-  output logic [1:0]                    cmd_valid,
-  input  logic [1:0]                    cmd_ready,
+  output logic                          cmd_valid,
+  input  logic                          cmd_ready,
   output logic [11:0]                   cmd_pass,
   output logic [3:0]                    cmd_chunk,
+  output logic                          cmd_two,
   output logic [7:0]                    cmd_count,
   output logic                          cmd_load,
   output logic                          cmd_next,
   output logic                          cmd_prefetch,
   output logic                          cmd_retry,
-  input  logic [1:0]                    sample_valid,
-  input  logic [1:0][29:0]              sample_u,
-  input  logic [1:0][29:0]              sample_v,
-  input  logic [1:0]                    sample_last,
-  input  logic [1:0]                    sample_rising,
+  input  logic                          sample_valid,
+  input  logic [29:0]                   sample_u,
+  input  logic [29:0]                   sample_v,
+  input  logic                          sample_last,
+  input  logic                          sample_rising,
 
   output logic                          walker_done,
   output logic [4:0]                    walker_cell,
@@ -195,7 +196,7 @@ module fetch_coarse
           state <= COMMAND;
         end
         COMMAND: begin
-          if (cmd_ready[two]) begin
+          if (cmd_ready) begin
             state <= SCAN;
           end
         end
@@ -300,19 +301,21 @@ module fetch_coarse
     endcase
   end
 
-  // stepper command for the piece
-  assign cmd_valid = {state == COMMAND && two, state == COMMAND && !two};
+  // stepper command for the piece; the stepper fetches the edge of the next chunk and level in walk order
+  // ahead, within a pass
+  assign cmd_valid = state == COMMAND;
   assign cmd_pass = pass;
   assign cmd_chunk = chunk;
+  assign cmd_two = two;
   assign cmd_count = (8'd1 << size) + 8'(last_chunk && piece_end == samples);
-  assign cmd_load = first_sample == 8'd0 && run_first && !retry;
-  assign cmd_next = first_sample == 8'd0 && !run_first && !retry;
-  assign cmd_prefetch = first_sample == 8'd0 && more && !retry;
+  assign cmd_load = first_sample == 8'd0 && run_first && two && !retry;
+  assign cmd_next = first_sample == 8'd0 && !(run_first && two) && !retry;
+  assign cmd_prefetch = first_sample == 8'd0 && (two || more) && !retry;
   assign cmd_retry = retry;
 
   // neighbourhood of each sample, clamped to the level's image; level 2 is taken at half its coordinate
-  assign level_u = two ? sample_u[1] >> 1 : sample_u[0];
-  assign level_v = two ? sample_v[1] >> 1 : sample_v[0];
+  assign level_u = two ? sample_u >> 1 : sample_u;
+  assign level_v = two ? sample_v >> 1 : sample_v;
   assign level_column_last = two ? column_last[1] : column_last[0];
   assign level_row_last = two ? row_last[1] : row_last[0];
   assign base = two ? 13'sd256 : 13'sd512;
@@ -332,13 +335,13 @@ module fetch_coarse
       scan_valid <= 1'b0;
     end
     else begin
-      scan_valid <= sample_valid[two] && state == SCAN;
+      scan_valid <= sample_valid && state == SCAN;
     end
   end
 
   always_ff @(posedge clk) begin
-    scan_last <= sample_last[two];
-    scan_rising <= sample_rising[two];
+    scan_last <= sample_last;
+    scan_rising <= sample_rising;
     scan_group0 <= 7'(column0 >> 3);
     scan_group1 <= 7'(column1 >> 3);
     scan_row0 <= row0;

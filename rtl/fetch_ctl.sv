@@ -14,20 +14,21 @@ module fetch_ctl
   input  logic [2:0][10:0]              column_last,
   input  logic [2:0][10:0]              row_last,
 
-  output logic [2:0]                    cmd_valid,
-  input  logic [2:0]                    cmd_ready,
-  output logic [2:0][11:0]              cmd_pass,
-  output logic [2:0][3:0]               cmd_chunk,
-  output logic [2:0][7:0]               cmd_count,
-  output logic [2:0]                    cmd_load,
-  output logic [2:0]                    cmd_next,
-  output logic [2:0]                    cmd_prefetch,
-  output logic [2:0]                    cmd_retry,
-  input  logic [2:0]                    sample_valid,
-  input  logic [2:0][29:0]              sample_u,
-  input  logic [2:0][29:0]              sample_v,
-  input  logic [2:0]                    sample_last,
-  input  logic [2:0]                    sample_rising,
+  output logic [1:0]                    cmd_valid,
+  input  logic [1:0]                    cmd_ready,
+  output logic [1:0][11:0]              cmd_pass,
+  output logic [1:0][3:0]               cmd_chunk,
+  output logic                          cmd_two,
+  output logic [1:0][7:0]               cmd_count,
+  output logic [1:0]                    cmd_load,
+  output logic [1:0]                    cmd_next,
+  output logic [1:0]                    cmd_prefetch,
+  output logic [1:0]                    cmd_retry,
+  input  logic [1:0]                    sample_valid,
+  input  logic [1:0][29:0]              sample_u,
+  input  logic [1:0][29:0]              sample_v,
+  input  logic [1:0]                    sample_last,
+  input  logic [1:0]                    sample_rising,
   output logic [2:0]                    walker_done,
   output logic [2:0][4:0]               walker_cell,
 
@@ -87,13 +88,6 @@ module fetch_ctl
   logic [1:0][3:0][15:0][4:0]           coarse_offset;
   logic                                 coarse_done;
   logic [4:0]                           coarse_cell;
-  logic [11:0]                          coarse_pass;
-  logic [3:0]                           coarse_chunk;
-  logic [7:0]                           coarse_count;
-  logic                                 coarse_load;
-  logic                                 coarse_next;
-  logic                                 coarse_prefetch;
-  logic                                 coarse_retry;
   logic [1:0]                           pending;
   logic                                 pending0;
   logic                                 clamp0;
@@ -216,7 +210,7 @@ module fetch_ctl
     .idle          (fetch_idle[0])
   );
 
-  // levels 1 and 2 share one walker, chunk by chunk
+  // levels 1 and 2 share one walker and one stepper, chunk by chunk
   fetch_coarse u_coarse (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -225,20 +219,21 @@ module fetch_ctl
     .disp_height   (disp_height),
     .column_last   (column_last[2:1]),
     .row_last      (row_last[2:1]),
-    .cmd_valid     (cmd_valid[2:1]),
-    .cmd_ready     (cmd_ready[2:1]),
-    .cmd_pass      (coarse_pass),
-    .cmd_chunk     (coarse_chunk),
-    .cmd_count     (coarse_count),
-    .cmd_load      (coarse_load),
-    .cmd_next      (coarse_next),
-    .cmd_prefetch  (coarse_prefetch),
-    .cmd_retry     (coarse_retry),
-    .sample_valid  (sample_valid[2:1]),
-    .sample_u      (sample_u[2:1]),
-    .sample_v      (sample_v[2:1]),
-    .sample_last   (sample_last[2:1]),
-    .sample_rising (sample_rising[2:1]),
+    .cmd_valid     (cmd_valid[1]),
+    .cmd_ready     (cmd_ready[1]),
+    .cmd_pass      (cmd_pass[1]),
+    .cmd_chunk     (cmd_chunk[1]),
+    .cmd_two       (cmd_two),
+    .cmd_count     (cmd_count[1]),
+    .cmd_load      (cmd_load[1]),
+    .cmd_next      (cmd_next[1]),
+    .cmd_prefetch  (cmd_prefetch[1]),
+    .cmd_retry     (cmd_retry[1]),
+    .sample_valid  (sample_valid[1]),
+    .sample_u      (sample_u[1]),
+    .sample_v      (sample_v[1]),
+    .sample_last   (sample_last[1]),
+    .sample_rising (sample_rising[1]),
     .walker_done   (coarse_done),
     .walker_cell   (coarse_cell),
     .run_valid     (coarse_valid),
@@ -267,13 +262,6 @@ module fetch_ctl
   );
 
   for (genvar l = 1; l < 3; l++) begin : g_coarse
-    assign cmd_pass[l] = coarse_pass;
-    assign cmd_chunk[l] = coarse_chunk;
-    assign cmd_count[l] = coarse_count;
-    assign cmd_load[l] = coarse_load;
-    assign cmd_next[l] = coarse_next;
-    assign cmd_prefetch[l] = coarse_prefetch;
-    assign cmd_retry[l] = coarse_retry;
     assign walker_done[l] = coarse_done;
     assign walker_cell[l] = coarse_cell;
     assign write_valid[l] = beat_valid[l];

@@ -18,20 +18,21 @@ module mesh_interp
   input  logic [2:0][4:0]    walker_cell,
   input  logic [2:0]         sampler_drained,
 
-  input  logic [2:0]         fetch_cmd_valid,
-  output logic [2:0]         fetch_cmd_ready,
-  input  logic [2:0][11:0]   fetch_cmd_pass,
-  input  logic [2:0][3:0]    fetch_cmd_chunk,
-  input  logic [2:0][7:0]    fetch_cmd_count,
-  input  logic [2:0]         fetch_cmd_load,
-  input  logic [2:0]         fetch_cmd_next,
-  input  logic [2:0]         fetch_cmd_prefetch,
-  input  logic [2:0]         fetch_cmd_retry,
-  output logic [2:0]         fetch_valid,
-  output logic [2:0][29:0]   fetch_u,
-  output logic [2:0][29:0]   fetch_v,
-  output logic [2:0]         fetch_last,
-  output logic [2:0]         fetch_rising,
+  input  logic [1:0]         fetch_cmd_valid,
+  output logic [1:0]         fetch_cmd_ready,
+  input  logic [1:0][11:0]   fetch_cmd_pass,
+  input  logic [1:0][3:0]    fetch_cmd_chunk,
+  input  logic               fetch_cmd_two,
+  input  logic [1:0][7:0]    fetch_cmd_count,
+  input  logic [1:0]         fetch_cmd_load,
+  input  logic [1:0]         fetch_cmd_next,
+  input  logic [1:0]         fetch_cmd_prefetch,
+  input  logic [1:0]         fetch_cmd_retry,
+  output logic [1:0]         fetch_valid,
+  output logic [1:0][29:0]   fetch_u,
+  output logic [1:0][29:0]   fetch_v,
+  output logic [1:0]         fetch_last,
+  output logic [1:0]         fetch_rising,
 
   input  logic [2:0]         sample_cmd_valid,
   output logic [2:0]         sample_cmd_ready,
@@ -49,12 +50,13 @@ module mesh_interp
   output logic [2:0]         sample_idle
 );
 
-  // requesters 0 to 2 are the fetch steppers of levels 0 to 2, 3 to 5 the sampling steppers
-  logic [5:0]               edge_valid;
-  logic [5:0]               edge_ready;
-  logic [5:0][11:0]         edge_pass;
-  logic [5:0][3:0]          edge_vertex;
-  logic [5:0]               answer_valid;
+  // requester 0 is the level-0 fetch stepper, 1 the fetch stepper of levels 1 and 2, 2 to 4 the sampling steppers
+  logic [4:0]               edge_valid;
+  logic [4:0]               edge_ready;
+  logic [4:0][11:0]         edge_pass;
+  logic [4:0][3:0]          edge_vertex;
+  logic                     edge_two;
+  logic [4:0]               answer_valid;
   logic [22:0]              answer_u;
   logic [22:0]              answer_v;
   logic signed [23:0]       answer_du;
@@ -101,8 +103,8 @@ module mesh_interp
   logic [22:0]              hold_v;
   logic [31:0]              pick_upper;
   logic [31:0]              pick_lower;
-  logic [7:0]               fy_of [6];
-  logic [5:0]               servable;
+  logic [7:0]               fy_of [5];
+  logic [4:0]               servable;
   logic signed [25:0]       base_u;
   logic signed [25:0]       base_v;
 
@@ -172,17 +174,22 @@ module mesh_interp
   end
 
   // edge requests, served only from the mesh rows of their pass
-  for (genvar r = 0; r < 6; r++) begin : g_fy
-    localparam int LEVEL = r % 3;
+  for (genvar r = 0; r < 5; r++) begin : g_fy
     logic [11:0] row;
-    assign row = (edge_pass[r] + 12'((1 << LEVEL) - 1)) & ~12'((1 << LEVEL) - 1);
+    if (r == 1) begin : g_coarse
+      assign row = edge_two ? (edge_pass[r] + 12'd3) & ~12'd3 : (edge_pass[r] + 12'd1) & ~12'd1;
+    end
+    else begin : g_level
+      localparam int LEVEL = r == 0 ? 0 : r - 2;
+      assign row = (edge_pass[r] + 12'((1 << LEVEL) - 1)) & ~12'((1 << LEVEL) - 1);
+    end
     assign fy_of[r] = 8'(row - {edge_pass[r][11:7], 7'd0});
     assign servable[r] = edge_valid[r] && loaded && edge_pass[r][11:7] == mesh_cell;
   end
 
   always_comb begin
     winner = 3'd0;
-    for (int r = 5; r >= 0; r--) begin
+    for (int r = 4; r >= 0; r--) begin
       if (servable[r]) begin
         winner = 3'(r);
       end
@@ -290,41 +297,71 @@ module mesh_interp
   end
 
   // steppers
-  for (genvar l = 0; l < 3; l++) begin : g_level
-    coordinate_stepper #(
-      .LEVEL (l),
-      .RETRY (1'b1)
-    ) u_fetch (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .cmd_valid    (fetch_cmd_valid[l]),
-      .cmd_ready    (fetch_cmd_ready[l]),
-      .cmd_pass     (fetch_cmd_pass[l]),
-      .cmd_chunk    (fetch_cmd_chunk[l]),
-      .cmd_count    (fetch_cmd_count[l]),
-      .cmd_load     (fetch_cmd_load[l]),
-      .cmd_next     (fetch_cmd_next[l]),
-      .cmd_prefetch (fetch_cmd_prefetch[l]),
-      .cmd_retry    (fetch_cmd_retry[l]),
-      .edge_valid   (edge_valid[l]),
-      .edge_ready   (edge_ready[l]),
-      .edge_pass    (edge_pass[l]),
-      .edge_vertex  (edge_vertex[l]),
-      .answer_valid (answer_valid[l]),
-      .answer_u     (answer_u),
-      .answer_v     (answer_v),
-      .answer_du    (answer_du),
-      .answer_dv    (answer_dv),
-      .out_valid    (fetch_valid[l]),
-      .out_ready    (1'b1),
-      .out_u        (fetch_u[l]),
-      .out_v        (fetch_v[l]),
-      .out_last     (fetch_last[l]),
-      .out_rising   (fetch_rising[l]),
-      .idle         ()
-    );
+  coordinate_stepper #(
+    .LEVEL (0),
+    .RETRY (1'b1)
+  ) u_fetch0 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cmd_valid    (fetch_cmd_valid[0]),
+    .cmd_ready    (fetch_cmd_ready[0]),
+    .cmd_pass     (fetch_cmd_pass[0]),
+    .cmd_chunk    (fetch_cmd_chunk[0]),
+    .cmd_count    (fetch_cmd_count[0]),
+    .cmd_load     (fetch_cmd_load[0]),
+    .cmd_next     (fetch_cmd_next[0]),
+    .cmd_prefetch (fetch_cmd_prefetch[0]),
+    .cmd_retry    (fetch_cmd_retry[0]),
+    .edge_valid   (edge_valid[0]),
+    .edge_ready   (edge_ready[0]),
+    .edge_pass    (edge_pass[0]),
+    .edge_vertex  (edge_vertex[0]),
+    .answer_valid (answer_valid[0]),
+    .answer_u     (answer_u),
+    .answer_v     (answer_v),
+    .answer_du    (answer_du),
+    .answer_dv    (answer_dv),
+    .out_valid    (fetch_valid[0]),
+    .out_ready    (1'b1),
+    .out_u        (fetch_u[0]),
+    .out_v        (fetch_v[0]),
+    .out_last     (fetch_last[0]),
+    .out_rising   (fetch_rising[0]),
+    .idle         ()
+  );
 
-    // the level-0 sampling stepper runs on the gated clock of the level-0 path
+  coarse_stepper u_fetch_coarse (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cmd_valid    (fetch_cmd_valid[1]),
+    .cmd_ready    (fetch_cmd_ready[1]),
+    .cmd_pass     (fetch_cmd_pass[1]),
+    .cmd_chunk    (fetch_cmd_chunk[1]),
+    .cmd_two      (fetch_cmd_two),
+    .cmd_count    (fetch_cmd_count[1]),
+    .cmd_load     (fetch_cmd_load[1]),
+    .cmd_next     (fetch_cmd_next[1]),
+    .cmd_prefetch (fetch_cmd_prefetch[1]),
+    .cmd_retry    (fetch_cmd_retry[1]),
+    .edge_valid   (edge_valid[1]),
+    .edge_ready   (edge_ready[1]),
+    .edge_pass    (edge_pass[1]),
+    .edge_vertex  (edge_vertex[1]),
+    .edge_two     (edge_two),
+    .answer_valid (answer_valid[1]),
+    .answer_u     (answer_u),
+    .answer_v     (answer_v),
+    .answer_du    (answer_du),
+    .answer_dv    (answer_dv),
+    .out_valid    (fetch_valid[1]),
+    .out_u        (fetch_u[1]),
+    .out_v        (fetch_v[1]),
+    .out_last     (fetch_last[1]),
+    .out_rising   (fetch_rising[1])
+  );
+
+  // the level-0 sampling stepper runs on the gated clock of the level-0 path
+  for (genvar l = 0; l < 3; l++) begin : g_level
     coordinate_stepper #(
       .LEVEL (l),
       .RETRY (1'b0)
@@ -340,11 +377,11 @@ module mesh_interp
       .cmd_next     (sample_cmd_next[l]),
       .cmd_prefetch (sample_cmd_prefetch[l]),
       .cmd_retry    (1'b0),
-      .edge_valid   (edge_valid[3 + l]),
-      .edge_ready   (edge_ready[3 + l]),
-      .edge_pass    (edge_pass[3 + l]),
-      .edge_vertex  (edge_vertex[3 + l]),
-      .answer_valid (answer_valid[3 + l]),
+      .edge_valid   (edge_valid[2 + l]),
+      .edge_ready   (edge_ready[2 + l]),
+      .edge_pass    (edge_pass[2 + l]),
+      .edge_vertex  (edge_vertex[2 + l]),
+      .answer_valid (answer_valid[2 + l]),
       .answer_u     (answer_u),
       .answer_v     (answer_v),
       .answer_du    (answer_du),

@@ -68,20 +68,21 @@ module slice_src
   logic [2:0][4:0]               walker_cell;
   logic [2:0]                    drained;
 
-  logic [2:0]                    fetch_cmd_valid;
-  logic [2:0]                    fetch_cmd_ready;
-  logic [2:0][11:0]              fetch_cmd_pass;
-  logic [2:0][3:0]               fetch_cmd_chunk;
-  logic [2:0][7:0]               fetch_cmd_count;
-  logic [2:0]                    fetch_cmd_load;
-  logic [2:0]                    fetch_cmd_next;
-  logic [2:0]                    fetch_cmd_prefetch;
-  logic [2:0]                    fetch_cmd_retry;
-  logic [2:0]                    fetch_valid;
-  logic [2:0][29:0]              fetch_u;
-  logic [2:0][29:0]              fetch_v;
-  logic [2:0]                    fetch_last;
-  logic [2:0]                    fetch_rising;
+  logic [1:0]                    fetch_cmd_valid;
+  logic [1:0]                    fetch_cmd_ready;
+  logic [1:0][11:0]              fetch_cmd_pass;
+  logic [1:0][3:0]               fetch_cmd_chunk;
+  logic                          fetch_cmd_two;
+  logic [1:0][7:0]               fetch_cmd_count;
+  logic [1:0]                    fetch_cmd_load;
+  logic [1:0]                    fetch_cmd_next;
+  logic [1:0]                    fetch_cmd_prefetch;
+  logic [1:0]                    fetch_cmd_retry;
+  logic [1:0]                    fetch_valid;
+  logic [1:0][29:0]              fetch_u;
+  logic [1:0][29:0]              fetch_v;
+  logic [1:0]                    fetch_last;
+  logic [1:0]                    fetch_rising;
 
   logic [2:0]                    sample_cmd_valid;
   logic [2:0]                    sample_cmd_ready;
@@ -183,6 +184,7 @@ module slice_src
     .fetch_cmd_ready     (fetch_cmd_ready),
     .fetch_cmd_pass      (fetch_cmd_pass),
     .fetch_cmd_chunk     (fetch_cmd_chunk),
+    .fetch_cmd_two       (fetch_cmd_two),
     .fetch_cmd_count     (fetch_cmd_count),
     .fetch_cmd_load      (fetch_cmd_load),
     .fetch_cmd_next      (fetch_cmd_next),
@@ -226,6 +228,7 @@ module slice_src
     .cmd_ready      (fetch_cmd_ready),
     .cmd_pass       (fetch_cmd_pass),
     .cmd_chunk      (fetch_cmd_chunk),
+    .cmd_two        (fetch_cmd_two),
     .cmd_count      (fetch_cmd_count),
     .cmd_load       (fetch_cmd_load),
     .cmd_next       (fetch_cmd_next),

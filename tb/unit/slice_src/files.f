@@ -4,6 +4,7 @@ tb/models/fakeram_256x128.sv
 rtl/clock_gate.sv
 rtl/sram_256x128.sv
 rtl/coordinate_stepper.sv
+rtl/coarse_stepper.sv
 rtl/mesh_interp.sv
 rtl/fetch_level.sv
 rtl/fetch_coarse.sv
