@@ -45,11 +45,12 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 # A stage reruns, with all after it, when its netlist, views, constraints or scripts change.
 TOP_STAGE_INPUTS_1_synth := $(TOP_NETLIST) $(SLICE_VIEWS) $(wildcard constraints/fpb_top.*.sdc)
 TOP_STAGE_INPUTS_2_1_floorplan := $(TOP_CONFIG) flow/fpb_top/floorplan.tcl flow/scripts/scan_swap.tcl
-TOP_STAGE_INPUTS_2_2_floorplan_macro := flow/fpb_top/keepout.tcl flow/fpb_top/macros.tcl
+TOP_STAGE_INPUTS_2_2_floorplan_macro := flow/fpb_top/keepout.tcl flow/fpb_top/macros.tcl flow/fpb_top/fences.tcl
 TOP_STAGE_INPUTS_2_3_floorplan_tapcell := flow/scripts/tapcell.tcl
 TOP_STAGE_INPUTS_2_4_floorplan_pdn := flow/fpb_top/pdn.tcl flow/fpb_top/bumps.tcl
 TOP_STAGE_INPUTS_3_1_place_gp_skip_io := flow/scripts/scan_stitch.tcl
 TOP_STAGE_INPUTS_3_2_place_iop := flow/fpb_top/pins.tcl
+TOP_STAGE_INPUTS_3_3_place_gp := flow/fpb_top/port_buffers.tcl
 TOP_STAGE_INPUTS_3_5_place_dp := flow/fpb_top/repair.tcl
 TOP_STAGES := $(patsubst TOP_STAGE_INPUTS_%,%,$(filter TOP_STAGE_INPUTS_%,$(.VARIABLES)))
 
@@ -107,11 +108,11 @@ $(TOP_PLACE)/congestion.txt: $(TOP_PLACE)/fpb_top.def flow/fpb_top/congestion.tc
 
 # floorplan targets on the placed top
 check-top: $(TOP_PLACE)/fpb_top.def
-	python3 scripts/check_top_floorplan.py --def $< --config $(TOP_CONFIG) --lef $(TOP_LEFS)
+	$(PYTHON) scripts/check_top_floorplan.py --def $< --config $(TOP_CONFIG) --lef $(TOP_LEFS)
 
 # picture of the placed top
 image-top: $(TOP_PLACE)/fpb_top.png
 
-$(TOP_PLACE)/fpb_top.png: $(TOP_PLACE)/fpb_top.def
+$(TOP_PLACE)/fpb_top.png: $(TOP_PLACE)/fpb_top.def flow/fpb_top/image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS='$(TOP_LEFS)' DEF=$< IMAGE=$@ RESOLUTION=0.4 \
-	  openroad -exit -no_splash flow/scripts/save_image.tcl > $(TOP_PLACE)/image.log 2>&1
+	  openroad -exit -no_splash flow/fpb_top/image.tcl > $(TOP_PLACE)/image.log 2>&1

@@ -28,7 +28,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
 
 # floorplan
-export STRIP_UM = 12
+# The north strip holds the read arbiter beside the AXI read pins, and a strip of 12 um gave it too few tracks.
+# The keep-out on the midline stays in the spine while the strips differ by 16 um at most.
+export NORTH_STRIP_UM = 24
+export SOUTH_STRIP_UM = 12
 export SPINE_UM = 36
 export CHANNEL_UM = 12
 export KEEPOUT_UM = 20
@@ -37,6 +40,7 @@ export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SCRIPT_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
 export PRE_MACRO_PLACE_TCL = $(TOP_DIR)/keepout.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_DIR)/fences.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(SCRIPT_DIR)/tapcell.tcl
@@ -54,4 +58,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPT_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 17
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export PLACE_DENSITY = 0.6
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_buffers.tcl
+export DONT_BUFFER_PORTS = 1
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/repair.tcl

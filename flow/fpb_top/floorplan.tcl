@@ -23,7 +23,8 @@ set slice [$db findMaster fpb_slice]
 if {[$slice getHeight] % $row_height} {
   utl::error FLW 201 "the slice is [$slice getHeight] units tall, no whole number of rows"
 }
-set height_rows [expr {2 * [$slice getHeight] / $row_height + [rows $::env(SPINE_UM)] + 2 * [rows $::env(STRIP_UM)]}]
+set height_rows [expr {2 * [$slice getHeight] / $row_height + [rows $::env(SPINE_UM)] \
+  + [rows $::env(SOUTH_STRIP_UM)] + [rows $::env(NORTH_STRIP_UM)]}]
 if {$height_rows % 2} {
   incr height_rows
 }

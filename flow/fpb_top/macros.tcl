@@ -37,7 +37,7 @@ set keepout [[lindex $blockages 0] getBBox]
 # of the slices' clock pins at the middle of their port edges.
 set slice_width [[$db findMaster fpb_slice] getWidth]
 set slice_height [[$db findMaster fpb_slice] getHeight]
-set strip [expr {int(ceil($::env(STRIP_UM) * $dbu / double($row_height))) * $row_height}]
+set strip [expr {int(ceil($::env(SOUTH_STRIP_UM) * $dbu / double($row_height))) * $row_height}]
 set spine [expr {int(ceil($::env(SPINE_UM) * $dbu / double($row_height))) * $row_height}]
 set channel [expr {int($::env(CHANNEL_UM) * $dbu) / $site_width * $site_width}]
 set south [snap [expr {[$die yMin] + $strip}] [$core yMin] $row_height]
@@ -55,8 +55,8 @@ if {[$keepout xMin] < $west || [$keepout xMax] > $west + $slice_width ||
   utl::error FLW 212 "the keep-out does not lie in the spine between u_slice0 and u_slice2"
 }
 set east_strip [expr {[$die xMax] - $east - $slice_width}]
-if {$east_strip < $::env(STRIP_UM) * $dbu} {
-  utl::error FLW 213 "the east strip is [expr {$east_strip / double($dbu)}] um, narrower than $::env(STRIP_UM) um"
+if {$east_strip < $::env(SOUTH_STRIP_UM) * $dbu} {
+  utl::error FLW 213 "the east strip is [expr {$east_strip / double($dbu)}] um, narrower than the south strip"
 }
 
 # plain channel, beside the slices only, so that the quad centre keeps its cells
