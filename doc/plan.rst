@@ -426,3 +426,68 @@ cells and about 9,000 um2 of cells with scan flops, against 25,000 cells and 3,3
 182 x 205 um instead of 182 x 147 um. The logic region between the SRAM row and the port edge is then about 120 um
 deep instead of 63 um, and the top's quad grows by the same amount in each slice row. The pin channels are narrower
 than 14 um, so they hold no rows, get no taps and stay free for the SRAM wires.
+
+Top floorplan as built
+----------------------
+
+Every size of the top is derived in the layout flow from the abstracts of the slice and the SRAMs. The figures below
+are those of the placed slice of 183.924 x 204.12 um (756 rows), which is 57 um taller than the first estimate, so the
+outline and the regions around the quad grow with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - as built
+     - plan
+   * - outline
+     - 720.9 x 480.6 um (1,780 rows), 3:2
+     - 531 x 354 um
+   * - quad
+     - 379.836 x 444.42 um, west edge at 225.288 um
+     - 376 x 330 um, west edge at 130 um
+   * - plain channel
+     - 11.988 um (222 sites), placement blockage beside the slices
+     - 12 um
+   * - spine
+     - 36.18 um (134 rows), 216.27 to 252.45 um
+     - 36 um
+   * - north strip
+     - 24.03 um (89 rows)
+     - 12 um
+   * - south strip
+     - 12.15 um (45 rows)
+     - 12 um
+   * - west region
+     - 225.288 um
+     - 130 um
+   * - east strip
+     - 115.776 um
+     - 25 um
+   * - keep-out
+     - 230.3 to 250.3 um in both axes, centred at (240.3, 240.3) um
+     - 167 to 187 um in both axes
+
+The quad's west edge stands 5 um west of the keep-out, which is the largest west region that keeps the keep-out in the
+spine between ``u_slice0`` and ``u_slice2``. The keep-out then lies over the slices' configuration pins and west of
+their clock pins, so the H-tree branches from the quad centre do not meet it. The rest of the width that the 3:2
+outline demands falls to the east strip. The rows through the keep-out are cut at its edges, so that it holds no tap,
+and M1 to M6 are blocked over it for signals and for the grid.
+
+The north strip is 24 um rather than 12 um. It holds the read arbiter in a fence 120 um wide at the top of the plain
+channel, beside the AXI read pins. In a strip of 12 um the arbiter's wiring overflowed the horizontal tracks, and with
+the arbiter in the spine the read handshakes missed the clock by up to 120 ps, since the plain channel holds no
+repeaters. The south strip stays at 12 um, and the two strips differ by about 12 um, so the keep-out on the midline
+stays in the spine. The same absence of cells in the channel means that the fill broadcast has no stage halfway down
+it.
+
+The SRAMs of the west region stand in two rows, those of eye 0 flush with the far edge of the north slices and those
+of eye 1 with the far edge of the south slices. Each row holds the three ``fakeram7_2048x39`` of its eye in R0 with
+their pins to the west and a 10 um pin channel between them, and then the eye's mesh ``fakeram_256x128`` in MY with
+its pins towards the 20 um corridor to the quad. Each eye's display merge stands in a fence in the east strip beside
+its half of the display pins. The AXI write channels stand on the north edge over the west region, beside the pyramid
+writer.
+
+The grid adds M7 straps of 0.544 um at a pitch of 10.8 um, which land on the slices' M6 supply pins, and M8 and M9
+straps of 1.6 um. Each rail's M9 straps are 50 um apart, and each rail is fed at points 50 um apart along them, with
+the rows of the two rails 25 um apart. The flow writes these points as ``power_sources.tsv`` beside the placed design.
