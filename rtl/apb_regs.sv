@@ -71,7 +71,10 @@ module apb_regs (
   logic             main_rst_n_sync;
   logic             main_reset_last;
   logic             main_release;
+  logic             setup;
   logic             access;
+  logic             decode;
+  logic             decoded;
   logic             write;
   logic             mapped;
   logic             buf_base_hit;
@@ -85,12 +88,13 @@ module apb_regs (
   logic [6:0]       errors_clear;
   logic [8:0]       mesh_addr;
   logic [3:0][31:0] mesh_data;
-  logic             commit_access;
+  logic             commit_write;
   logic [1:0]       commit_state;
-  logic             commit_store;
   logic             commit_send;
   logic             commit_refused;
+  logic             commit_waiting;
   logic             commit_finished;
+  logic             commit_answer;
   logic             commit_accepted;
   logic             commit_ok_held;
   logic [31:0]      read_data;
@@ -115,8 +119,27 @@ module apb_regs (
 
   assign main_release = main_reset_last && !main_reset;
 
-  // address decode
+  // transfer phases
+  // Decode and read in the setup cycle and answer from registers in the access cycle, because the
+  // port's input and output delays leave no time for a path through the block. An access whose setup
+  // cycle fell in reset is decoded in its first access cycle and answered one cycle later.
+  assign setup = apb_psel && !apb_penable;
   assign access = apb_psel && apb_penable;
+  assign decode = setup || (access && !decoded);
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      decoded <= 1'b0;
+    end
+    else begin
+      decoded <= apb_psel && !(access && apb_pready);
+    end
+  end
+
+  transfer_held: assert property (@(posedge pclk) disable iff (!rst_n)
+    access |-> $stable(apb_pwrite) && $stable(apb_paddr) && (!apb_pwrite || $stable(apb_pwdata)));
+
+  // address decode
   assign buf_base_hit = apb_paddr >= ADDR_BUF_BASE0 && apb_paddr <= ADDR_BUF_BASE5 && apb_paddr[1:0] == 2'b00;
   assign mesh_data_hit = apb_paddr >= ADDR_MESH_DATA0 && apb_paddr <= ADDR_MESH_DATA3 && apb_paddr[1:0] == 2'b00;
   assign buf_base_index = 3'((apb_paddr - ADDR_BUF_BASE0) >> 2);
@@ -156,15 +179,15 @@ module apb_regs (
     endcase
   end
 
-  // mesh word commit: store the last word, send the four from their registers and wait for
-  // the answer; MESH_DATA3 takes the written value even when the commit is refused
-  assign commit_access = access && apb_pwrite && apb_paddr == ADDR_MESH_DATA3;
-  assign commit_refused = commit_access && commit_state == COMMIT_IDLE &&
-                          (main_reset || !status_mesh_ready[mesh_addr[8]]);
-  assign commit_store = commit_access && commit_state == COMMIT_IDLE;
+  // mesh word commit
+  // A commit is refused when it is decoded, or sent from the registers as MESH_DATA3 takes the written value.
+  // A commit left by a dropped psel runs to its end without an answer.
+  assign commit_write = apb_pwrite && apb_paddr == ADDR_MESH_DATA3;
+  assign commit_refused = commit_write && (main_reset || !status_mesh_ready[mesh_addr[8]]);
+  assign commit_send = access && decoded && commit_write && !apb_pready && commit_state == COMMIT_IDLE;
   assign commit_start = commit_state == COMMIT_STORED;
-  assign commit_send = commit_store && !commit_refused;
   assign commit_finished = commit_state == COMMIT_SENT && commit_done;
+  assign commit_answer = access && commit_waiting && commit_finished;
   assign commit_accepted = commit_finished && commit_ok_held;
   assign commit_data = {mesh_addr, mesh_data[3], mesh_data[2], mesh_data[1], mesh_data[0]};
 
@@ -200,13 +223,39 @@ module apb_regs (
     commit_ok_held <= commit_ok;
   end
 
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      commit_waiting <= 1'b0;
+    end
+    else begin
+      commit_waiting <= access && !apb_pready && (commit_send || commit_waiting);
+    end
+  end
+
   // response
-  assign apb_pready = rst_n && (!commit_access || commit_refused || commit_finished);
-  assign apb_pslverr = access && apb_pready && (!mapped || commit_refused || (commit_finished && !commit_ok_held));
-  assign apb_prdata = read_data;
-  assign write = access && apb_pwrite && apb_pready && !commit_access;
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end
+    else if (decode) begin
+      apb_pready <= !commit_write || commit_refused;
+      apb_pslverr <= !mapped || commit_refused;
+    end
+    else begin
+      apb_pready <= commit_answer;
+      apb_pslverr <= commit_answer && !commit_ok_held;
+    end
+  end
+
+  // read data loads every cycle without an enable, so with pready it holds the read of the decode cycle
+  always_ff @(posedge pclk) begin
+    apb_prdata <= read_data;
+  end
 
   // registers
+  assign write = access && apb_pready && apb_pwrite && !commit_waiting;
+
   assign config_write = write && (apb_paddr == ADDR_CTRL || apb_paddr == ADDR_CAM_SIZE ||
                                   apb_paddr == ADDR_DISP_SIZE || apb_paddr == ADDR_GAZE0 ||
                                   apb_paddr == ADDR_GAZE1 || apb_paddr == ADDR_RADIUS ||
@@ -279,7 +328,7 @@ module apb_regs (
         end
       endcase
     end
-    else if (commit_store) begin
+    else if (commit_send) begin
       mesh_data[3] <= apb_pwdata;
     end
     else if (commit_accepted) begin
