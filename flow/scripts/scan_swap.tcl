@@ -31,6 +31,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# constraints on cells and pins, as the session writes them
+proc named_constraints {file} {
+  write_sdc -no_timestamp $file
+  set channel [open $file]
+  set text [string map [list "\\\n" ""] [read $channel]]
+  close $channel
+  lsort [lsearch -all -inline -regexp [split $text "\n"] {\[get_(cells|pins) }]
+}
+set copy $::env(RESULTS_DIR)/scan_swap.sdc
+set before [named_constraints $copy]
+
 # Every flop becomes its scan twin in place, with SE on scan_en. SDFH has only QN, as DFFHQN, so the functional
 # nets stay as they are. SI stays open until the chains are stitched after the first global placement.
 set swapped 0
@@ -70,3 +81,27 @@ if {[llength $plain]} {
   utl::error FLW 112 "registers without a scan twin: [lrange $plain 0 9]"
 }
 puts "scan: $swapped flops swapped for their scan twins"
+
+# The stages after the floorplan read the constraints as this session writes them. A swapped flop is a new
+# instance under the old name, and constraints on the old one, such as the exceptions on the reset synchronizers'
+# first stages, drop out of that copy. Those are given again, and every constraint that names a cell or pin must
+# then be written as it was before the swap.
+set after [named_constraints $copy]
+set restored 0
+foreach command $before {
+  set at [lsearch -exact $after $command]
+  if {$at >= 0} {
+    set after [lreplace $after $at $at]
+  } else {
+    eval $command
+    incr restored
+  }
+}
+set after [named_constraints $copy]
+if {$after ne $before} {
+  set lost [lmap command $before {expr {$command in $after ? [continue] : $command}}]
+  set gained [lmap command $after {expr {$command in $before ? [continue] : $command}}]
+  utl::error FLW 113 "constraints on cells and pins differ after the scan swap, lost: $lost, gained: $gained"
+}
+file delete $copy
+puts "scan: $restored constraints on swapped flops given again, [llength $before] on cells and pins as before"
