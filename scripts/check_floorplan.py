@@ -8,6 +8,7 @@ SRAM_PAIRS = [{"u_win0_00", "u_win0_01"}, {"u_win0_10", "u_win0_11"}, {"u_win1",
 TOP_LAYER = "M6"
 UTILIZATION_TOLERANCE = 2.0
 CLOCK_PIN_TOLERANCE_UM = 1.0
+SCAN_END_REACH_UM = 25.0
 PASS_THROUGH = {"BUF": ("A", "Y"), "INV": ("A", "Y"), "HB": ("A", "Y")}
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"(^|[./])stage1(\[\d+\])?(\$.*)?$")
 
@@ -267,6 +268,13 @@ def check_scan(check, design, settings):
             net = on_pin.get((comp, "QN"))
         chained |= set(chain)
         lengths.append(len(chain))
+        for end, port in ((0, "scan_in[%d]" % index), (-1, "scan_out[%d]" % index)):
+            pin = design["pins"].get(port, {}).get("at")
+            if chain and pin:
+                flop = components[chain[end]]
+                reach = (abs(flop["x"] - pin[0]) + abs(flop["y"] - pin[1])) / design["units"]
+                check.expect(reach <= SCAN_END_REACH_UM, "chain %d's %s flop lies %.1f um from %s"
+                             % (index, "first" if end == 0 else "last", reach, port))
         domains = {clock_root(on_pin.get((comp, "CLK"))) for comp in chain}
         check.expect(len(domains) == 1, "chain %d runs through the clock domains %s" % (index, sorted(map(str, domains))))
         if chain:

@@ -43,6 +43,7 @@ export IO_PLACER_V = M5
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPT_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 4
+export SCAN_PINS = 0.52 0.58
 export PRE_IO_PLACEMENT_TCL = $(SCRIPT_DIR)/pins.tcl
 export PLACE_DENSITY = 0.62
 export PLACE_PINS_ARGS = -exclude top:* -exclude left:* -exclude right:*

@@ -22,13 +22,13 @@ place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list [expr {$width
 
 # Interfaces in stretches of the south edge, as shares of its width. Fill and requests lie at the east end, which
 # faces the centre of the top's quad in all four placements, and configuration at the west end.
-set stretches {
-  {0.01 0.33 {rst_n slice_id* cfg_*}}
-  {0.34 0.48 {pix_* sts_*}}
-  {0.52 0.58 {scan_*}}
-  {0.59 0.66 {req_*}}
-  {0.67 0.99 {fill_*}}
-}
+set stretches [list \
+  {0.01 0.33 {rst_n slice_id* cfg_*}} \
+  {0.34 0.48 {pix_* sts_*}} \
+  [list {*}$::env(SCAN_PINS) {scan_*}] \
+  {0.59 0.66 {req_*}} \
+  {0.67 0.99 {fill_*}} \
+]
 foreach stretch $stretches {
   lassign $stretch begin end patterns
   set region [format "bottom:%.2f-%.2f" [expr {$begin * $width}] [expr {$end * $width}]]
