@@ -14,6 +14,17 @@ include tools/tools.mk
 
 RTL := $(wildcard rtl/*.sv)
 
+# $(call content_stamp,STAMP,FILES,ACTION): STAMP holds the sha256 of FILES. It is written, after ACTION, only when
+# that changes, so that what depends on it is redone when its inputs' content changes, not their dates.
+define content_stamp
+mkdir -p $(dir $(1))
+sha256sum $(sort $(2)) > $(1).new
+if cmp -s $(1).new $(1); then rm $(1).new; else $(or $(3),true); mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: synth-slice place-slice synth-top ci-flow check-floorplan timing-slice equiv-slice image-slice early-slice congestion-slice
 
 # slice synthesis
@@ -22,9 +33,14 @@ SLICE_NETLIST := $(SLICE_SYNTH)/fpb_slice.v
 SLICE_SOURCES ?= rtl/fpb_pkg.sv rtl/fpb_slice.sv
 SLICE_SDC := constraints/fpb_slice.func.sdc
 
+SLICE_SYNTH_INPUTS := $(RTL) $(SLICE_SOURCES) $(SLICE_SDC) $(TOOLS_DIR)/synth.tcl flow/asap7.mk
+
 synth-slice: $(SLICE_NETLIST)
 
-$(SLICE_NETLIST): $(RTL) $(SLICE_SOURCES) $(SLICE_SDC) $(TOOLS_DIR)/synth.tcl flow/asap7.mk
+$(SLICE_SYNTH)/inputs.sha256: $(SLICE_SYNTH_INPUTS) FORCE
+	$(call content_stamp,$@,$(SLICE_SYNTH_INPUTS))
+
+$(SLICE_NETLIST): $(SLICE_SYNTH)/inputs.sha256
 	$(call synthesize,fpb_slice,$(SLICE_SOURCES),$(SLICE_SDC),$(SLICE_SYNTH),,\
 	  $(ASAP7_SLOW_LIBS) $(call macro_lib,fakeram_256x128),\
 	  $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lef,fakeram_256x128))
@@ -34,9 +50,14 @@ TOP_SYNTH := $(BUILD)/fpb_top/synth
 TOP_NETLIST := $(TOP_SYNTH)/fpb_top.v
 TOP_SDC := constraints/fpb_top.func.sdc
 
+TOP_SYNTH_INPUTS := $(RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl flow/asap7.mk
+
 synth-top: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl flow/asap7.mk
+$(TOP_SYNTH)/inputs.sha256: $(TOP_SYNTH_INPUTS) FORCE
+	$(call content_stamp,$@,$(TOP_SYNTH_INPUTS))
+
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha256
 	$(call synthesize,fpb_top,rtl/fpb_pkg.sv rtl/fpb_top.sv,$(TOP_SDC),$(TOP_SYNTH),fpb_slice,\
 	  $(ASAP7_SLOW_LIBS) $(call macro_lib,fakeram_256x128) $(call macro_lib,fakeram7_2048x39),\
 	  $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lef,fakeram_256x128) $(call macro_lef,fakeram7_2048x39))
@@ -53,12 +74,10 @@ SLICE_WORK := $(abspath $(BUILD)/fpb_slice/orfs)
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/fpb_slice/base
 SLICE_PLACE := $(BUILD)/fpb_slice/place
 SLICE_CONFIG := flow/fpb_slice/config.mk
-ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
-  WORK_HOME=$(SLICE_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
-  SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST)) FAST_SRAM_LIBS=$(abspath $(FAST_SRAM_LIB)) $(ORFS_TOOL_VARS) \
-  -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
-# A stage reruns, with all after it, when its netlist, constraints or scripts change.
+# A stage reruns, with all after it, when the content of its netlist, constraints or scripts changes: its stamp
+# then takes its saved database away. The stock flow is told that these inputs are old, so that their dates alone
+# redo nothing there.
 SLICE_STAGE_INPUTS_1_synth := $(SLICE_NETLIST) $(wildcard constraints/fpb_slice.*.sdc)
 SLICE_STAGE_INPUTS_2_1_floorplan := $(SLICE_CONFIG) flow/scripts/core_size.tcl flow/scripts/scan_swap.tcl
 SLICE_STAGE_INPUTS_2_2_floorplan_macro := flow/scripts/macro_place.tcl
@@ -67,20 +86,28 @@ SLICE_STAGE_INPUTS_2_4_floorplan_pdn := flow/scripts/pdn.tcl
 SLICE_STAGE_INPUTS_3_1_place_gp_skip_io := flow/scripts/scan_stitch.tcl
 SLICE_STAGE_INPUTS_3_2_place_iop := flow/scripts/pins.tcl
 SLICE_STAGES := $(patsubst SLICE_STAGE_INPUTS_%,%,$(filter SLICE_STAGE_INPUTS_%,$(.VARIABLES)))
+SLICE_STAGE_FILES := $(sort $(foreach stage,$(SLICE_STAGES),$(SLICE_STAGE_INPUTS_$(stage))))
 
-$(SLICE_WORK)/stamps/%: $$(SLICE_STAGE_INPUTS_$$*)
-	mkdir -p $(@D) $(SLICE_RESULTS)
-	rm -f $(SLICE_RESULTS)/$*.odb
-	touch $@
+ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
+  WORK_HOME=$(SLICE_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
+  SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST)) FAST_SRAM_LIBS=$(abspath $(FAST_SRAM_LIB)) $(ORFS_TOOL_VARS) \
+  -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(abspath $(SLICE_STAGE_FILES)))
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
+$(SLICE_WORK)/stamps/%: $$(SLICE_STAGE_INPUTS_$$*) FORCE
+	$(call content_stamp,$@,$(SLICE_STAGE_INPUTS_$*),mkdir -p $(SLICE_RESULTS) && rm -f $(SLICE_RESULTS)/$*.odb)
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_WORK)/stamps/1_synth
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(SLICE_NETLIST) $@
 
 # The flow reads the constraints through this one line, so that they find their neighbours.
-$(SLICE_RESULTS)/1_2_yosys.sdc: constraints/fpb_slice.flow.sdc
+$(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_WORK)/stamps/1_synth
 	mkdir -p $(@D)
-	echo "source $(abspath $<)" > $@
+	echo "source $(abspath constraints/fpb_slice.flow.sdc)" > $@
+
+# the exports and checks after the stock flow
+$(SLICE_WORK)/stamps/export: flow/scripts/write_def.tcl flow/scripts/check_placed.tcl FORCE
+	$(call content_stamp,$@,$(filter-out FORCE,$^))
 
 place-slice: $(SLICE_PLACE)/fpb_slice.def $(SLICE_PLACE)/timing.txt
 
@@ -91,7 +118,7 @@ SLICE_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lef,fakeram_256x1
 # Each saved stage is also written as DEF and netlist. The placed design must then pass, in both modes, the checks
 # for unconstrained endpoints, queries that match nothing, macros out of place and supply pins left open.
 $(SLICE_PLACE)/fpb_slice.def: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(FAST_SRAM_LIB) \
-    $(addprefix $(SLICE_WORK)/stamps/,$(SLICE_STAGES)) flow/scripts/check_placed.tcl
+    $(addprefix $(SLICE_WORK)/stamps/,$(SLICE_STAGES) export)
 	$(ORFS_SLICE) place
 	mkdir -p $(@D)
 	for stage in 2_floorplan 3_3_place_gp 3_place; do \

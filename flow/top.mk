@@ -7,19 +7,21 @@ SLICE_VIEWS := $(TOP_ABSTRACT)/fpb_slice.lef $(TOP_ABSTRACT)/fpb_slice_slow.lib 
 
 abstract-slice: $(SLICE_VIEWS)
 
-# Both corners read one copy of the slice's database, which its own flow may rewrite at any time.
-$(TOP_ABSTRACT)/fpb_slice.odb: $(SLICE_ABSTRACT_SOURCE)
-	mkdir -p $(@D)
-	cp $< $@
+# The views are made again when the content of the slice's database, its constraints or the script changes.
+$(TOP_ABSTRACT)/inputs.sha256: $(SLICE_ABSTRACT_SOURCE) $(SLICE_SDC) flow/fpb_top/abstract.tcl FORCE
+	$(call content_stamp,$@,$(filter-out FORCE,$^))
 
-$(TOP_ABSTRACT)/fpb_slice.lef $(TOP_ABSTRACT)/fpb_slice_slow.lib &: $(TOP_ABSTRACT)/fpb_slice.odb $(SLICE_SDC) \
-    flow/fpb_top/abstract.tcl
+# Both corners read one copy of the slice's database, which its own flow may rewrite at any time.
+$(TOP_ABSTRACT)/fpb_slice.odb: $(TOP_ABSTRACT)/inputs.sha256
+	mkdir -p $(@D)
+	cp $(SLICE_ABSTRACT_SOURCE) $@
+
+$(TOP_ABSTRACT)/fpb_slice.lef $(TOP_ABSTRACT)/fpb_slice_slow.lib &: $(TOP_ABSTRACT)/fpb_slice.odb
 	LIBS='$(SLICE_SLOW_LIBS)' ODB=$< SDC=$(SLICE_SDC) CORNER=slow LIB=$(TOP_ABSTRACT)/fpb_slice_slow.lib \
 	  LEF=$(TOP_ABSTRACT)/fpb_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(layout) flow/fpb_top/abstract.tcl > $(TOP_ABSTRACT)/slow.log
 
-$(TOP_ABSTRACT)/fpb_slice_fast.lib: $(TOP_ABSTRACT)/fpb_slice.odb $(SLICE_SDC) flow/fpb_top/abstract.tcl \
-    $(FAST_SRAM_LIB)
+$(TOP_ABSTRACT)/fpb_slice_fast.lib: $(TOP_ABSTRACT)/fpb_slice.odb $(FAST_SRAM_LIB)
 	LIBS='$(SLICE_FAST_LIBS)' ODB=$< SDC=$(SLICE_SDC) CORNER=fast LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(layout) flow/fpb_top/abstract.tcl > $(TOP_ABSTRACT)/fast.log
 
@@ -36,13 +38,9 @@ TOP_WORK := $(abspath $(BUILD)/fpb_top/orfs)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/fpb_top/base
 TOP_PLACE := $(BUILD)/fpb_top/place
 TOP_CONFIG := flow/fpb_top/config.mk
-ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
-  WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
-  SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) ABSTRACT_DIR=$(abspath $(TOP_ABSTRACT)) \
-  MACRO_LIB_DIR=$(abspath $(TOP_MACRO_LIBS)) $(ORFS_TOOL_VARS) \
-  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-# A stage reruns, with all after it, when its netlist, views, constraints or scripts change.
+# A stage reruns, with all after it, when the content of its netlist, views, constraints or scripts changes: its
+# stamp then takes its saved database away. The stock flow is told that these inputs are old.
 TOP_STAGE_INPUTS_1_synth := $(TOP_NETLIST) $(SLICE_VIEWS) $(wildcard constraints/fpb_top.*.sdc)
 TOP_STAGE_INPUTS_2_1_floorplan := $(TOP_CONFIG) flow/fpb_top/floorplan.tcl flow/scripts/scan_swap.tcl
 TOP_STAGE_INPUTS_2_2_floorplan_macro := flow/fpb_top/keepout.tcl flow/fpb_top/macros.tcl flow/fpb_top/fences.tcl
@@ -53,19 +51,28 @@ TOP_STAGE_INPUTS_3_2_place_iop := flow/fpb_top/pins.tcl
 TOP_STAGE_INPUTS_3_3_place_gp := flow/fpb_top/port_buffers.tcl
 TOP_STAGE_INPUTS_3_5_place_dp := flow/fpb_top/repair.tcl
 TOP_STAGES := $(patsubst TOP_STAGE_INPUTS_%,%,$(filter TOP_STAGE_INPUTS_%,$(.VARIABLES)))
+TOP_STAGE_FILES := $(sort $(foreach stage,$(TOP_STAGES),$(TOP_STAGE_INPUTS_$(stage))))
 
-$(TOP_WORK)/stamps/%: $$(TOP_STAGE_INPUTS_$$*)
-	mkdir -p $(@D) $(TOP_RESULTS)
-	rm -f $(TOP_RESULTS)/$*.odb
-	touch $@
+ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) ABSTRACT_DIR=$(abspath $(TOP_ABSTRACT)) \
+  MACRO_LIB_DIR=$(abspath $(TOP_MACRO_LIBS)) $(ORFS_TOOL_VARS) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(abspath $(TOP_STAGE_FILES)))
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+$(TOP_WORK)/stamps/%: $$(TOP_STAGE_INPUTS_$$*) FORCE
+	$(call content_stamp,$@,$(TOP_STAGE_INPUTS_$*),mkdir -p $(TOP_RESULTS) && rm -f $(TOP_RESULTS)/$*.odb)
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_WORK)/stamps/1_synth
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(TOP_NETLIST) $@
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_WORK)/stamps/1_synth
 	mkdir -p $(@D)
-	echo "source $(abspath $<)" > $@
+	echo "source $(abspath $(TOP_SDC))" > $@
+
+# the exports after the stock flow
+$(TOP_WORK)/stamps/export: flow/scripts/write_def.tcl FORCE
+	$(call content_stamp,$@,$(filter-out FORCE,$^))
 
 place-top: $(TOP_PLACE)/fpb_top.def $(TOP_PLACE)/timing.txt $(TOP_PLACE)/congestion.txt
 
@@ -79,7 +86,7 @@ TOP_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lef,fakeram_256x128
 TOP_SAVED := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan 3_3_place_gp 3_place
 
 $(TOP_PLACE)/fpb_top.def: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_FAST_SRAM_LIBS) \
-    $(addprefix $(TOP_WORK)/stamps/,$(TOP_STAGES))
+    $(addprefix $(TOP_WORK)/stamps/,$(TOP_STAGES) export)
 	$(ORFS_TOP) place
 	mkdir -p $(@D)
 	for stage in $(TOP_SAVED); do \
