@@ -74,7 +74,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_WORK)/stamps/1_synth
 $(TOP_WORK)/stamps/export: flow/scripts/write_def.tcl FORCE
 	$(call content_stamp,$@,$(filter-out FORCE,$^))
 
-place-top: $(TOP_PLACE)/fpb_top.def $(TOP_PLACE)/timing.txt $(TOP_PLACE)/congestion.txt
+place-top: $(TOP_PLACE)/fpb_top.def $(TOP_PLACE)/timing.txt $(TOP_PLACE)/congestion.txt $(TOP_PLACE)/fill_nets.txt
 
 TOP_SLOW_LIBS = $(ASAP7_SLOW_LIBS) $(call macro_lib,fakeram_256x128) $(call macro_lib,fakeram7_2048x39) \
   $(TOP_ABSTRACT)/fpb_slice_slow.lib
@@ -111,6 +111,12 @@ $(TOP_PLACE)/congestion.txt: $(TOP_PLACE)/fpb_top.def flow/fpb_top/congestion.tc
 	ODB=$(TOP_RESULTS)/3_place.odb REPORTS=$(TOP_PLACE) $(layout) -threads $(THREADS) flow/fpb_top/congestion.tcl \
 	  > $(TOP_PLACE)/congestion.log
 	grep -E -A12 'Final congestion report' $(TOP_PLACE)/congestion.log > $@
+	cat $@
+
+# hops of the fill broadcast: one register stage each, and their lengths
+$(TOP_PLACE)/fill_nets.txt: $(TOP_PLACE)/fpb_top.def flow/fpb_top/fill_nets.tcl
+	ODB=$(TOP_RESULTS)/3_place.odb REPORT=$@ $(layout) flow/fpb_top/fill_nets.tcl > $(TOP_PLACE)/fill_nets.log \
+	  || { grep -E '^(FAULT|fill_nets)' $(TOP_PLACE)/fill_nets.log; exit 1; }
 	cat $@
 
 # floorplan targets on the placed top

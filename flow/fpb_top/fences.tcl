@@ -6,8 +6,9 @@ set north_east [[$block findInst u_slice1] getBBox]
 set south_east [[$block findInst u_slice3] getBBox]
 
 # Only registers keep their module's name in the flat netlist. A fence takes a module's registers and the gates
-# whose every load is already in it, so that the registers' own input logic goes along with them.
-proc fence {name pattern x0 y0 x1 y1} {
+# whose every load is already in it, so that the registers' own input logic goes along with them. Its region is
+# one or more boxes, each x0 y0 x1 y1.
+proc fence {name pattern boxes} {
   set block [ord::get_db_block]
   set members [dict create]
   set queue {}
@@ -57,23 +58,41 @@ proc fence {name pattern x0 y0 x1 y1} {
 
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst [dict keys $members] {
     $group addInst $inst
   }
-  puts [format "fence %s: %d cells in %.3f %.3f %.3f %.3f um" $name [dict size $members] \
-    {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {$value / double([$block getDbUnitsPerMicron])}}]]
+  foreach box $boxes {
+    puts [format "fence %s: %d cells, box %.3f %.3f %.3f %.3f um" $name [dict size $members] \
+      {*}[lmap value $box {expr {$value / double([$block getDbUnitsPerMicron])}}]]
+  }
 }
 
-# The read arbiter stands in the north strip at the top of the plain channel, beside the AXI read pins, so that
-# the handshakes with the DRAM are short and the long runs are the slices' registered requests.
+# The fill broadcast's first stage stands at the channel's north mouth, below the arbiter's output register, and
+# its second at the quad centre in the spine, beside the slices' fill pins. The plain channel between them holds
+# no cells, so the first stage drives the wires down it through strong buffers beside it, which its fence holds.
 set channel [expr {([$north_west xMax] + [$north_east xMin]) / 2}]
+set mouth [list [expr {$channel - 16 * $dbu}] [$north_west yMax] [expr {$channel + 16 * $dbu}] \
+  [expr {[$north_west yMax] + 16 * $dbu}]]
+fence fill1 u_fill_pipe1.* [list $mouth]
+set spine [expr {([$north_west yMin] + [$south_east yMax]) / 2}]
+fence fill2 u_fill_pipe2.* [list [list [expr {$channel - 12 * $dbu}] [expr {$spine - 6 * $dbu}] \
+  [expr {$channel + 12 * $dbu}] [expr {$spine + 6 * $dbu}]]]
+
+# The read arbiter stands in the north strip around the fill broadcast's first stage, beside the AXI read pins, so
+# that the handshakes with the DRAM are short and the long runs are the slices' registered requests.
 set reach [expr {60 * $dbu}]
-fence arbiter u_arb.* [expr {$channel - $reach}] [$north_west yMax] [expr {$channel + $reach}] [$core yMax]
+lassign $mouth x0 y0 x1 y1
+fence arbiter u_arb.* [list \
+  [list [expr {$channel - $reach}] $y0 $x0 [$core yMax]] \
+  [list $x0 $y1 $x1 [$core yMax]] \
+  [list $x1 $y0 [expr {$channel + $reach}] [$core yMax]]]
 
 # Each eye's display merge stands in the east strip beside its half of the display pins.
 set middle [expr {([$north_east yMin] + [$south_east yMax]) / 2}]
 set reach [expr {60 * $dbu}]
-fence merge0 u_merge0.* [$north_east xMax] $middle [$core xMax] [expr {$middle + $reach}]
-fence merge1 u_merge1.* [$north_east xMax] [expr {$middle - $reach}] [$core xMax] $middle
+fence merge0 u_merge0.* [list [list [$north_east xMax] $middle [$core xMax] [expr {$middle + $reach}]]]
+fence merge1 u_merge1.* [list [list [$north_east xMax] [expr {$middle - $reach}] [$core xMax] $middle]]
