@@ -363,8 +363,8 @@ Budgets
        ``c + 2`` go out while chunk ``c`` is sampled, and four slots a level hold the chunks in flight
    * - fill broadcast
      - 3 cycles
-     - arbiter output register at the top of the plain channel, one stage halfway down the channel, one at the quad
-       centre, then the slices' input registers: no hop is longer than about 170 um
+     - arbiter output register in the north strip, one stage at the north mouth of the plain channel, one at the
+       quad centre, then the slices' input registers
    * - collapse path
      - 13 cycles
      - from a level-2 sample through both upsample-and-blend steps to the slice output; the finer levels wait in
@@ -421,17 +421,39 @@ Slice floorplan as placed
 
 The slice keeps the planned width of 182 um, which the SRAM row needs (eight macros of 16.72 um and a pin channel of
 about 12 um inside each facing pair), and takes its height from the netlist. The core is sized for 54% utilization of
-cells, taps and SRAMs, with every flop counted as its scan twin. The first synthesis of the full slice gave 56,142
-cells and about 9,000 um2 of cells with scan flops, against 25,000 cells and 3,300 um2 planned, so the core is about
-182 x 205 um instead of 182 x 147 um. The logic region between the SRAM row and the port edge is then about 120 um
-deep instead of 63 um, and the top's quad grows by the same amount in each slice row. The pin channels are narrower
-than 14 um, so they hold no rows, get no taps and stay free for the SRAM wires.
+cells, taps and SRAMs, with every flop counted as its scan twin. The pin channels are narrower than 14 um, so they hold
+no rows, get no taps and stay free for the SRAM wires.
+
+The current netlist has 49,431 cells, 11,517 of them registers, and about 8,000 um2 of cells with scan flops, against
+25,000 cells and 3,300 um2 planned. The core is 181.98 x 198.18 um (734 rows) and the outline 183.924 x 199.26 um,
+instead of 182 x 147 um. The logic region between the SRAM row and the port edge is then about 112 um deep instead of
+63 um, and the top's quad grows by the same amount in each slice row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed slice
+     - figure
+   * - cells, registers
+     - 49,431, 11,517
+   * - utilization
+     - 54.2%
+   * - setup at SS, SRAM clocks 50 ps early
+     - worst slack +52.6 ps, no failing endpoint
+   * - hold at FF into the SRAMs, SRAM clocks 30 ps early
+     - worst slack +26.7 ps
+   * - global routing on M2 to M6
+     - 19.9% of the tracks, M3 the fullest at 27.2%, no overflow
+
+The four scan chains meet at the scan pins in the middle of the port edge. Each chain takes a sector around them and
+runs out through one half of it and back through the other in rings of 10 um, so that its first and last flops lie
+within 20 um of its pins.
 
 Top floorplan as built
 ----------------------
 
 Every size of the top is derived in the layout flow from the abstracts of the slice and the SRAMs. The figures below
-are those of the placed slice of 183.924 x 204.12 um (756 rows), which is 57 um taller than the first estimate, so the
+are those of the placed slice of 183.924 x 199.26 um (738 rows), which is 52 um taller than the first estimate, so the
 outline and the regions around the quad grow with it.
 
 .. list-table::
@@ -441,16 +463,16 @@ outline and the regions around the quad grow with it.
      - as built
      - plan
    * - outline
-     - 720.9 x 480.6 um (1,780 rows), 3:2
+     - 706.32 x 470.88 um (1,744 rows), 3:2
      - 531 x 354 um
    * - quad
-     - 379.836 x 444.42 um, west edge at 225.288 um
+     - 379.836 x 434.7 um, west edge at 220.428 um
      - 376 x 330 um, west edge at 130 um
    * - plain channel
      - 11.988 um (222 sites), placement blockage beside the slices
      - 12 um
    * - spine
-     - 36.18 um (134 rows), 216.27 to 252.45 um
+     - 36.18 um (134 rows), 211.41 to 247.59 um
      - 36 um
    * - north strip
      - 24.03 um (89 rows)
@@ -459,13 +481,13 @@ outline and the regions around the quad grow with it.
      - 12.15 um (45 rows)
      - 12 um
    * - west region
-     - 225.288 um
+     - 220.428 um
      - 130 um
    * - east strip
-     - 115.776 um
+     - 106.056 um
      - 25 um
    * - keep-out
-     - 230.3 to 250.3 um in both axes, centred at (240.3, 240.3) um
+     - 225.44 to 245.44 um in both axes, centred at (235.44, 235.44) um
      - 167 to 187 um in both axes
 
 The quad's west edge stands 5 um west of the keep-out, which is the largest west region that keeps the keep-out in the
@@ -478,8 +500,45 @@ The north strip is 24 um rather than 12 um. It holds the read arbiter in a fence
 channel, beside the AXI read pins. In a strip of 12 um the arbiter's wiring overflowed the horizontal tracks, and with
 the arbiter in the spine the read handshakes missed the clock by up to 120 ps, since the plain channel holds no
 repeaters. The south strip stays at 12 um, and the two strips differ by about 12 um, so the keep-out on the midline
-stays in the spine. The same absence of cells in the channel means that the fill broadcast has no stage halfway down
-it.
+stays in the spine.
+
+The plain channel holds no cells, so the fill broadcast has no stage halfway down it. Its first stage,
+``u_fill_pipe1``, stands in a fence of 32 x 16 um at the channel's north mouth, with the arbiter's fence around it and
+the arbiter's output register, and drives the channel's wires through strong buffers beside it. Its second stage,
+``u_fill_pipe2``, stands in a fence of 24 x 12 um at the quad centre in the spine, beside the slices' fill pins. The
+flow checks that each hop ends on registers of the stage before and of no earlier one, so that a beat reaches the
+slices' input registers three cycles after the arbiter's output register, and writes the hop lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - pins
+     - longest
+     - mean
+     - setup slack at SS
+   * - arbiter to ``u_fill_pipe1``
+     - 263
+     - 33.3 um
+     - 11.0 um
+     - +206 ps
+   * - ``u_fill_pipe1`` to ``u_fill_pipe2``
+     - 263
+     - 251.0 um
+     - 229.4 um
+     - +171 ps
+   * - ``u_fill_pipe2`` to the slices
+     - 1,052
+     - 99.1 um
+     - 41.0 um
+     - +262 ps
+
+The hop down the channel is about 250 um, longer than the 170 um of the first estimate, since the slices grew.
+
+Scan chains 0 to 15 pass from the top's ``clk`` registers into chain ``n mod 4`` of slice ``n / 4`` and leave it for
+``scan_out[n]``. The top's part of each chain takes a sector around the slices' scan pins at the quad centre and runs
+out and back through it, so that it ends beside the slice's ``scan_in``. The hop from a slice's ``scan_out`` to the
+south edge is about 220 um over the south slices, which the floorplan sets.
 
 The SRAMs of the west region stand in two rows, those of eye 0 flush with the far edge of the north slices and those
 of eye 1 with the far edge of the south slices. Each row holds the three ``fakeram7_2048x39`` of its eye in R0 with
