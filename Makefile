@@ -113,6 +113,7 @@ place-slice: $(SLICE_PLACE)/fpb_slice.def $(SLICE_PLACE)/timing.txt
 
 SLICE_SLOW_LIBS = $(ASAP7_SLOW_LIBS) $(call macro_lib,fakeram_256x128)
 SLICE_FAST_LIBS = $(ASAP7_FAST_LIBS) $(abspath $(FAST_SRAM_LIB))
+SLICE_TYPICAL_LIBS = $(ASAP7_TYPICAL_LIBS) $(call macro_lib,fakeram_256x128)
 SLICE_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lef,fakeram_256x128)
 
 # Each saved stage is also written as DEF and netlist. The placed design must then pass, in both modes, the checks

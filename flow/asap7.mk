@@ -14,6 +14,7 @@ asap7_libs = $(foreach vt,$(ASAP7_VTS),\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 ASAP7_SLOW_LIBS = $(call asap7_libs,SS)
 ASAP7_FAST_LIBS = $(call asap7_libs,FF)
+ASAP7_TYPICAL_LIBS = $(call asap7_libs,TT)
 
 # abstracts
 ASAP7_TECH_LEF = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef

@@ -3,7 +3,8 @@
 # abstract of the placed slice: LEF, and Liberty written in one session per corner
 TOP_ABSTRACT := $(BUILD)/fpb_top/abstract
 SLICE_ABSTRACT_SOURCE ?= $(SLICE_RESULTS)/3_place.odb
-SLICE_VIEWS := $(TOP_ABSTRACT)/fpb_slice.lef $(TOP_ABSTRACT)/fpb_slice_slow.lib $(TOP_ABSTRACT)/fpb_slice_fast.lib
+SLICE_VIEWS := $(TOP_ABSTRACT)/fpb_slice.lef $(TOP_ABSTRACT)/fpb_slice_slow.lib $(TOP_ABSTRACT)/fpb_slice_fast.lib \
+  $(TOP_ABSTRACT)/fpb_slice_typical.lib
 
 abstract-slice: $(SLICE_VIEWS)
 
@@ -24,6 +25,10 @@ $(TOP_ABSTRACT)/fpb_slice.lef $(TOP_ABSTRACT)/fpb_slice_slow.lib &: $(TOP_ABSTRA
 $(TOP_ABSTRACT)/fpb_slice_fast.lib: $(TOP_ABSTRACT)/fpb_slice.odb $(FAST_SRAM_LIB)
 	LIBS='$(SLICE_FAST_LIBS)' ODB=$< SDC=$(SLICE_SDC) CORNER=fast LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(layout) flow/fpb_top/abstract.tcl > $(TOP_ABSTRACT)/fast.log
+
+$(TOP_ABSTRACT)/fpb_slice_typical.lib: $(TOP_ABSTRACT)/fpb_slice.odb
+	LIBS='$(SLICE_TYPICAL_LIBS)' ODB=$< SDC=$(SLICE_SDC) CORNER=typical LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(layout) flow/fpb_top/abstract.tcl > $(TOP_ABSTRACT)/typical.log
 
 # fast-corner copies of the SRAM views
 TOP_MACRO_LIBS := $(BUILD)/fpb_top/lib

@@ -17,7 +17,7 @@ sdc = ["constraints/fpb_top.shift.sdc"]
 [[macro]]
 name = "fpb_slice"
 lef = "build/fpb_top/abstract/fpb_slice.lef"
-lib = { slow = "build/fpb_top/abstract/fpb_slice_slow.lib", fast = "build/fpb_top/abstract/fpb_slice_fast.lib" }
+lib = { slow = "build/fpb_top/abstract/fpb_slice_slow.lib", typical = "build/fpb_top/abstract/fpb_slice_typical.lib", fast = "build/fpb_top/abstract/fpb_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
