@@ -25,6 +25,15 @@ module horizontal_filter #(
   logic                 emit;
   logic [29:0]          tap [5];
 
+  logic                 part_valid;
+  logic [12:0]          left [3];
+  logic [13:0]          right [3];
+  logic [9:0]           part_column;
+  logic                 part_first;
+  logic                 part_last;
+  logic [SIDE_BITS-1:0] part_side;
+  logic [13:0]          total [3];
+
   // an even column from 2 on, or the last column, completes a sum
   assign emit = in_valid & ((~in_first & even) | in_last);
 
@@ -45,19 +54,6 @@ module horizontal_filter #(
       tap[4] = in_pixel;
     end
   end
-
-  // taps 1 4 6 4 1, halved to 13 bits
-  function automatic logic [12:0] half_sum(
-    input logic [9:0] a,
-    input logic [9:0] b,
-    input logic [9:0] c,
-    input logic [9:0] d,
-    input logic [9:0] e
-  );
-    logic [13:0] total;
-    total = {4'd0, a} + {2'd0, b, 2'd0} + {2'd0, c, 2'd0} + {3'd0, c, 1'b0} + {2'd0, d, 2'd0} + {4'd0, e};
-    return total[13:1];
-  endfunction
 
   // pixel window, filled with the first pixel at the left edge
   always_ff @(posedge clk) begin
@@ -94,26 +90,44 @@ module horizontal_filter #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      part_valid <= 1'b0;
       out_valid <= 1'b0;
     end
     else begin
-      out_valid <= emit;
+      part_valid <= emit;
+      out_valid <= part_valid;
+    end
+  end
+
+  // taps 1 4 6 4 1 in two halves, 1 4 2 and 4 4 1
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      left[c] <= {3'd0, tap[0][10*c +: 10]} + {1'b0, tap[1][10*c +: 10], 2'd0} + {2'd0, tap[2][10*c +: 10], 1'b0};
+      right[c] <= {2'd0, tap[2][10*c +: 10], 2'd0} + {2'd0, tap[3][10*c +: 10], 2'd0} + {4'd0, tap[4][10*c +: 10]};
+    end
+    part_column <= index;
+    part_first <= (index == 10'd0);
+    part_last <= in_last;
+    part_side <= in_side;
+  end
+
+  // sum halved to 13 bits
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      total[c] = {1'b0, left[c]} + right[c];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (emit) begin
-      for (int c = 0; c < 3; c++) begin
-        out_sum[13*c +: 13] <= half_sum(tap[0][10*c +: 10], tap[1][10*c +: 10], tap[2][10*c +: 10], tap[3][10*c +: 10],
-                                        tap[4][10*c +: 10]);
-      end
-      out_column <= index;
-      out_first <= (index == 10'd0);
-      out_last <= in_last;
-      out_side <= in_side;
+    for (int c = 0; c < 3; c++) begin
+      out_sum[13*c +: 13] <= total[c][13:1];
     end
+    out_column <= part_column;
+    out_first <= part_first;
+    out_last <= part_last;
+    out_side <= part_side;
   end
 
-  assign busy = out_valid;
+  assign busy = part_valid | out_valid;
 
 endmodule

@@ -49,8 +49,9 @@ module window_lane (
   logic        write_step;
   logic [1:0]  read_slot;
   tag_t        issue;
-  tag_t        tag [3];
+  tag_t        tag [4];
   logic [38:0] data;
+  logic [16:0] term [3];
   logic [16:0] total [3];
 
   // job sequence: four row reads, then the write of the new row
@@ -130,11 +131,13 @@ module window_lane (
       tag[0] <= '0;
       tag[1] <= '0;
       tag[2] <= '0;
+      tag[3] <= '0;
     end
     else begin
       tag[0] <= issue;
       tag[1] <= tag[0];
       tag[2] <= tag[1];
+      tag[3] <= tag[2];
     end
   end
 
@@ -144,11 +147,10 @@ module window_lane (
     end
   end
 
-  // vertical taps 1 4 6 4 1, accumulated one row a cycle
-  function automatic logic [16:0] step_sum(
+  // vertical taps 1 4 6 4 1, one row a cycle; the first row brings the centre and the rounding
+  function automatic logic [16:0] row_term(
     input logic [1:0]  k,
     input logic        tail,
-    input logic [16:0] acc,
     input logic [12:0] row,
     input logic [12:0] centre
   );
@@ -158,22 +160,29 @@ module window_lane (
     wide_centre = {4'd0, centre};
     case (k)
       2'd0:    return wide_row + wide_centre + (tail ? (wide_centre << 2) : 17'd0) + 17'd64;
-      2'd1:    return acc + (wide_row << 2);
-      2'd2:    return acc + (wide_row << 2) + (wide_row << 1);
-      default: return acc + (tail ? 17'd0 : (wide_row << 2));
+      2'd1:    return wide_row << 2;
+      2'd2:    return (wide_row << 2) + (wide_row << 1);
+      default: return tail ? 17'd0 : (wide_row << 2);
     endcase
   endfunction
 
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      term[c] <= row_term(tag[2].step, tag[2].tail, data[13*c +: 13], sum[13*c +: 13]);
+    end
+  end
+
+  // accumulation
   logic [16:0] acc [3];
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      total[c] = step_sum(tag[2].step, tag[2].tail, acc[c], data[13*c +: 13], sum[13*c +: 13]);
+      total[c] = ((tag[3].step == 2'd0) ? 17'd0 : acc[c]) + term[c];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag[2].valid) begin
+    if (tag[3].valid) begin
       for (int c = 0; c < 3; c++) begin
         acc[c] <= total[c];
       end
@@ -185,20 +194,20 @@ module window_lane (
       out_valid <= 1'b0;
     end
     else begin
-      out_valid <= tag[2].valid & (tag[2].step == 2'd3);
+      out_valid <= tag[3].valid & (tag[3].step == 2'd3);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag[2].valid & (tag[2].step == 2'd3)) begin
+    if (tag[3].valid & (tag[3].step == 2'd3)) begin
       for (int c = 0; c < 3; c++) begin
         out_pixel[10*c +: 10] <= total[c][16:7];
       end
-      out_first <= tag[2].first;
-      out_last <= tag[2].last;
+      out_first <= tag[3].first;
+      out_last <= tag[3].last;
     end
   end
 
-  assign busy = active | tag[0].valid | tag[1].valid | tag[2].valid | out_valid;
+  assign busy = active | tag[0].valid | tag[1].valid | tag[2].valid | tag[3].valid | out_valid;
 
 endmodule
