@@ -19,6 +19,10 @@ endef
 ORFS_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 layout = $(LAYOUT_EXE) -exit -no_splash
 
+# The router's tree builder spends skew on timing unless it is bounded, and builds the clock latency set on a pin as
+# skew: $(call layout_tree_options,SKEW)
+layout_tree_options = -max_skew $(1) -latency_as_skew
+
 # equivalence of a layout's netlist with the RTL, by way of the synthesized netlist, with scan_en held at 0:
 # $(call equivalence,TOP,SYNTH_NETLIST,STAGES,LAYOUT_NETLIST,WORK,SOURCES,LIBERTY)
 equivalence = EQUIV_LIBERTY='$(7)' EQUIV_THREADS=$(THREADS) $(TOOLS_DIR)/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6)
