@@ -188,6 +188,7 @@ ci-flow:
 	$(MAKE) equiv-slice
 	$(MAKE) check-floorplan
 
+include flow/slice_back.mk
 include flow/top.mk
 
 .PHONY: test cases check-cases early-top
