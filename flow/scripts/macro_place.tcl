@@ -37,6 +37,14 @@ set spare [expr {[$core dx] - 8 * $width}]
 set channel [expr {$spare / 4 / $site_width * $site_width}]
 set y [expr {[$core yMax] - $height}]
 
+# Turned over, the macros' M4 pins lie on the horizontal M4 tracks only at every other step of the grid, so the row
+# drops by up to one track pitch until they do; off the tracks the router finds no access to any of them.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridPatternY 0] track_origin track_count track_step
+set pin_box [lindex [[lindex [[lindex [[$first getMaster] getMTerms] 0] getMPins] 0] getGeometry] 0]
+set pin_center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set y [expr {$y - ($y + $height - $pin_center - $track_origin) % $track_step}]
+
 set x [$core xMin]
 foreach pair $pairs {
   lassign $pair west east
