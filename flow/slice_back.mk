@@ -40,3 +40,69 @@ $(SLICE_CTS)/report.txt: $(SLICE_CTS)/fpb_slice.def flow/fpb_slice/clock_report.
 	  $(layout) flow/fpb_slice/clock_report.tcl > $(SLICE_CTS)/report.log
 	grep -E '^(clock|skew|SRAM|setup|hold|cells)' $(SLICE_CTS)/report.log > $@
 	cat $@
+
+# global route, judged by its overflow and timing before the detailed route
+route-slice: $(SLICE_ROUTE)/report.txt
+
+$(SLICE_ROUTE)/global.txt: $(SLICE_CTS)/fpb_slice.def
+	$(ORFS_SLICE_BACK) grt
+	mkdir -p $(@D)
+	grep -E -A12 'Final congestion report' $(SLICE_WORK)/logs/asap7/fpb_slice/base/5_1_grt.log > $@
+	grep -E '^(worst slack|tns)' $(SLICE_WORK)/reports/asap7/fpb_slice/base/5_global_route.rpt >> $@ || true
+	cat $@
+
+# detailed route and its fill cells
+$(SLICE_ROUTE)/fpb_slice.def: $(SLICE_ROUTE)/global.txt
+	$(ORFS_SLICE_BACK) route
+	ODB=$(SLICE_RESULTS)/5_route.odb DEF=$@ VERILOG=$(SLICE_ROUTE)/fpb_slice.v \
+	  $(layout) flow/scripts/write_def.tcl > $(SLICE_ROUTE)/write_def.log
+
+$(SLICE_ROUTE)/report.txt: $(SLICE_ROUTE)/fpb_slice.def flow/fpb_slice/clock_report.tcl
+	SLOW_LIBS='$(SLICE_SLOW_LIBS)' FAST_LIBS='$(SLICE_FAST_LIBS)' ODB=$(SLICE_RESULTS)/5_route.odb \
+	  SDC=constraints/fpb_slice.func.sdc PARASITICS=extracted PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PATHS=$(SLICE_ROUTE)/paths.txt $(layout) flow/fpb_slice/clock_report.tcl > $(SLICE_ROUTE)/report.log
+	grep -E '^(clock|skew|SRAM|setup|hold|cells)' $(SLICE_ROUTE)/report.log > $@
+	cat $@
+
+# fill, final report, GDS and the DEF of the final layout
+gds-slice: $(SLICE_FINAL)/fpb_slice.gds $(SLICE_FINAL)/report.txt
+
+$(SLICE_FINAL)/fpb_slice.gds: $(SLICE_ROUTE)/fpb_slice.def
+	$(ORFS_SLICE_BACK) finish
+	mkdir -p $(@D)
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.odb $(@D)/
+	cp $(SLICE_RESULTS)/6_final.gds $@
+	mv $(@D)/6_final.def $(@D)/fpb_slice.def
+	mv $(@D)/6_final.v $(@D)/fpb_slice.v
+	mv $(@D)/6_final.odb $(@D)/fpb_slice.odb
+
+$(SLICE_FINAL)/report.txt: $(SLICE_FINAL)/fpb_slice.gds flow/fpb_slice/clock_report.tcl
+	SLOW_LIBS='$(SLICE_SLOW_LIBS)' FAST_LIBS='$(SLICE_FAST_LIBS)' ODB=$(SLICE_FINAL)/fpb_slice.odb \
+	  SDC=constraints/fpb_slice.func.sdc PARASITICS=extracted PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PATHS=$(SLICE_FINAL)/paths.txt $(layout) flow/fpb_slice/clock_report.tcl > $(SLICE_FINAL)/report.log
+	grep -E '^(clock|skew|SRAM|setup|hold|cells)' $(SLICE_FINAL)/report.log > $@
+	cat $@
+
+# views of the routed slice for the top: LEF, and Liberty written in one session per corner
+views-slice: $(addprefix $(SLICE_VIEWS_DIR)/fpb_slice,.lef _slow.lib _typical.lib _fast.lib .gds)
+
+$(SLICE_VIEWS_DIR)/fpb_slice.gds: $(SLICE_FINAL)/fpb_slice.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_VIEWS_DIR)/fpb_slice.lef $(SLICE_VIEWS_DIR)/fpb_slice_slow.lib &: $(SLICE_FINAL)/fpb_slice.gds \
+    flow/fpb_slice/views.tcl
+	mkdir -p $(@D)
+	LIBS='$(SLICE_SLOW_LIBS)' ODB=$(SLICE_FINAL)/fpb_slice.odb SDC=$(SLICE_SDC) CORNER=slow \
+	  LIB=$(SLICE_VIEWS_DIR)/fpb_slice_slow.lib LEF=$(SLICE_VIEWS_DIR)/fpb_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(layout) flow/fpb_slice/views.tcl > $(SLICE_VIEWS_DIR)/slow.log
+
+$(SLICE_VIEWS_DIR)/fpb_slice_fast.lib: $(SLICE_FINAL)/fpb_slice.gds flow/fpb_slice/views.tcl $(FAST_SRAM_LIB)
+	mkdir -p $(@D)
+	LIBS='$(SLICE_FAST_LIBS)' ODB=$(SLICE_FINAL)/fpb_slice.odb SDC=$(SLICE_SDC) CORNER=fast LIB=$@ \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(layout) flow/fpb_slice/views.tcl > $(SLICE_VIEWS_DIR)/fast.log
+
+$(SLICE_VIEWS_DIR)/fpb_slice_typical.lib: $(SLICE_FINAL)/fpb_slice.gds flow/fpb_slice/views.tcl
+	mkdir -p $(@D)
+	LIBS='$(SLICE_TYPICAL_LIBS)' ODB=$(SLICE_FINAL)/fpb_slice.odb SDC=$(SLICE_SDC) CORNER=typical LIB=$@ \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(layout) flow/fpb_slice/views.tcl > $(SLICE_VIEWS_DIR)/typical.log

@@ -12,6 +12,10 @@ set_propagated_clock [all_clocks]
 if {$::env(PARASITICS) eq "extracted"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(PATHS)].spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 } else {
   source [file dirname [info script]]/parasitics.tcl
   estimate_parasitics -placement
