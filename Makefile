@@ -75,11 +75,11 @@ SLICE_RESULTS := $(SLICE_WORK)/results/asap7/fpb_slice/base
 SLICE_PLACE := $(BUILD)/fpb_slice/place
 SLICE_CONFIG := flow/fpb_slice/config.mk
 
-# A stage reruns, with all after it, when the content of its netlist, constraints or scripts changes: its stamp
-# then takes its saved database away. The stock flow is told that these inputs are old, so that their dates alone
-# redo nothing there.
+# A stage reruns, with all after it, when the content of its netlist, constraints, scripts or cell lists changes: its
+# stamp then takes its saved database away. The stock flow is told that these inputs are old, so that their dates
+# alone redo nothing there.
 SLICE_STAGE_INPUTS_1_synth := $(SLICE_NETLIST) $(wildcard constraints/fpb_slice.*.sdc)
-SLICE_STAGE_INPUTS_2_1_floorplan := $(SLICE_CONFIG) flow/scripts/core_size.tcl flow/scripts/scan_swap.tcl
+SLICE_STAGE_INPUTS_2_1_floorplan := $(SLICE_CONFIG) flow/asap7.mk flow/scripts/core_size.tcl flow/scripts/scan_swap.tcl
 SLICE_STAGE_INPUTS_2_2_floorplan_macro := flow/scripts/macro_place.tcl
 SLICE_STAGE_INPUTS_2_3_floorplan_tapcell := flow/scripts/tapcell.tcl
 SLICE_STAGE_INPUTS_2_4_floorplan_pdn := flow/scripts/pdn.tcl

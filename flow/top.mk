@@ -44,10 +44,10 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/fpb_top/base
 TOP_PLACE := $(BUILD)/fpb_top/place
 TOP_CONFIG := flow/fpb_top/config.mk
 
-# A stage reruns, with all after it, when the content of its netlist, views, constraints or scripts changes: its
-# stamp then takes its saved database away. The stock flow is told that these inputs are old.
+# A stage reruns, with all after it, when the content of its netlist, views, constraints, scripts or cell lists
+# changes: its stamp then takes its saved database away. The stock flow is told that these inputs are old.
 TOP_STAGE_INPUTS_1_synth := $(TOP_NETLIST) $(SLICE_VIEWS) $(wildcard constraints/fpb_top.*.sdc)
-TOP_STAGE_INPUTS_2_1_floorplan := $(TOP_CONFIG) flow/fpb_top/floorplan.tcl flow/scripts/scan_swap.tcl
+TOP_STAGE_INPUTS_2_1_floorplan := $(TOP_CONFIG) flow/asap7.mk flow/fpb_top/floorplan.tcl flow/scripts/scan_swap.tcl
 TOP_STAGE_INPUTS_2_2_floorplan_macro := flow/fpb_top/keepout.tcl flow/fpb_top/macros.tcl flow/fpb_top/fences.tcl
 TOP_STAGE_INPUTS_2_3_floorplan_tapcell := flow/scripts/tapcell.tcl
 TOP_STAGE_INPUTS_2_4_floorplan_pdn := flow/fpb_top/pdn.tcl flow/fpb_top/bumps.tcl

@@ -1,3 +1,6 @@
+# The stock floorplan step repairs timing after this script in a session without the don't-use list.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,5 +1,8 @@
 set block [ord::get_db_block]
 
+# The stock step sets the don't-use list only after this script, and buffer_ports would take HB1xp67 without it.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The port buffers are made here rather than by the flow, so that a buffer whose other side lies wholly in a fence,
 # and whose pin lies within 30 um of it, joins that fence and stands beside its pins, not outside the fence's edge.
 set before [dict create]

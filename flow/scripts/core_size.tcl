@@ -1,3 +1,6 @@
+# The stock floorplan step repairs timing after this script in a session without the don't-use list.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The core is sized from the netlist with every flop counted as its scan twin, because scan_swap.tcl swaps them
 # right after the floorplan and utilization is judged on the placed design.
 set block [ord::get_db_block]
