@@ -310,7 +310,7 @@ module fpb_tb;
       main_high++;
       main_low = 0;
     end
-    quiet = main_reset_seen && (!rst_n || main_high < 16);
+    quiet = main_reset_seen && (!rst_n || main_high < 18);
     if (quiet) begin
       if (cam0_tready !== 1'b0 || cam1_tready !== 1'b0) begin
         report($sformatf("camera tready %b %b while the main domain is in reset", cam0_tready, cam1_tready));
@@ -344,7 +344,7 @@ module fpb_tb;
       apb_high++;
       apb_low = 0;
     end
-    if (apb_reset_seen && (!presetn || apb_high < 16) && apb_pready !== 1'b0) begin
+    if (apb_reset_seen && (!presetn || apb_high < 18) && apb_pready !== 1'b0) begin
       report("pready high while the APB side is in reset");
     end
   end
