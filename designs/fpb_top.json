@@ -84,14 +84,26 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=tilt5 +seed=2",
+      "+test=ramp +seed=3",
+      "+test=zoom_out +seed=4",
+      "+test=gaze_edge +seed=5",
+      "+test=bursts +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=reset_clk +seed=8",
+      "+test=reset_pclk +seed=9",
+      "+test=axi_err +seed=10",
+      "+test=mesh_write +seed=11",
+      "+test=cam_resync +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/fpb_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "fpb_slice"
   ],
   "platform": "asap7",
   "flow": {
