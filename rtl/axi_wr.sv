@@ -194,7 +194,7 @@ module axi_wr (
     else if (allow & found) begin
       stage_valid <= 1'b1;
     end
-    else if (~m_axi_awvalid | m_axi_awready) begin
+    else if (~m_axi_awvalid) begin
       stage_valid <= 1'b0;
     end
   end
@@ -208,17 +208,22 @@ module axi_wr (
   end
 
   // write address channel
+  // The address registers load only while awvalid is low, so that m_axi_awready, which comes late in the cycle,
+  // reaches the valid flop alone. An accepted address leaves the channel idle for one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axi_awvalid <= 1'b0;
     end
-    else if (~m_axi_awvalid | m_axi_awready) begin
+    else if (m_axi_awvalid) begin
+      m_axi_awvalid <= ~m_axi_awready;
+    end
+    else begin
       m_axi_awvalid <= stage_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid & (~m_axi_awvalid | m_axi_awready)) begin
+    if (stage_valid & ~m_axi_awvalid) begin
       m_axi_awaddr <= {base[stage_eye] + {15'd0, stage_offset[24:12]}, stage_offset[11:0]};
       m_axi_awlen <= {7'd0, stage_length[1]};
     end
@@ -240,6 +245,8 @@ module axi_wr (
   logic        beat;
   logic        load;
   logic        order_pop;
+  logic [2:0]  order_kept;
+  logic [2:0]  order_popped;
 
   assign source = order_stream[order_read];
 
@@ -251,6 +258,10 @@ module axi_wr (
   end
   assign load = (order_count != 3'd0) & (~m_axi_wvalid | m_axi_wready);
   assign order_pop = load & (beat | (order_length[order_read] == 2'd1));
+
+  // m_axi_wready comes late in the cycle, so it only picks one of two counts made ahead
+  assign order_kept = order_count + {2'd0, allow & found};
+  assign order_popped = order_kept - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -270,7 +281,7 @@ module axi_wr (
       else if (load) begin
         beat <= 1'b1;
       end
-      order_count <= order_count + {2'd0, allow & found} - {2'd0, order_pop};
+      order_count <= order_pop ? order_popped : order_kept;
     end
   end
 
