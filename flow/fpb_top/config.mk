@@ -54,7 +54,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPT_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_tails.tcl
 export SCAN_CHAINS = 17
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export PLACE_DENSITY = 0.6
