@@ -438,8 +438,8 @@ Scan
      - shift enable, 1 in the ``shift`` mode; also the test enable of every clock gate
    * - ``scan_in[16:0]``, ``scan_out[16:0]``
      - in, out
-     - chains 0 to 15 run through the top's ``clk`` registers and then the chains of slice ``n / 4``; chain 16 holds the
-       ``pclk`` registers
+     - chains 0 to 15 run through the top's ``clk`` registers, chain ``n mod 4`` of slice ``n / 4`` and one last top
+       ``clk`` register. Chain 16 holds the ``pclk`` registers.
 
 In the ``shift`` mode both clocks run at 100 MHz. Every register is a scan register, and no chain ends on the first stage
 of a synchronizer.

@@ -535,10 +535,13 @@ slices' input registers three cycles after the arbiter's output register, and wr
 
 The hop down the channel is about 250 um, longer than the 170 um of the first estimate, since the slices grew.
 
-Scan chains 0 to 15 pass from the top's ``clk`` registers into chain ``n mod 4`` of slice ``n / 4`` and leave it for
-``scan_out[n]``. The top's part of each chain takes a sector around the slices' scan pins at the quad centre and runs
-out and back through it, so that it ends beside the slice's ``scan_in``. The hop from a slice's ``scan_out`` to the
-south edge is about 220 um over the south slices, which the floorplan sets.
+Scan chains 0 to 15 pass from the top's ``clk`` registers into chain ``n mod 4`` of slice ``n / 4`` and from it into
+one last top register before ``scan_out[n]``. The top's part of each chain takes a sector around the slices' scan pins
+at the quad centre and runs out and back through it, so that it reaches the slice's ``scan_in`` from beside it. The
+last register is the flop of that sector, outside the fences, whose input and output have the most setup slack. It
+stands in a fence of 4 x 4 um in the south strip below the slice's scan pins, beside ``scan_out[n]``. The hop from a
+slice's ``scan_out`` to the south edge, about 220 um over the south slices, which the floorplan sets, thus runs from
+register to register with the whole period, and the port's output budget covers only a short wire.
 
 The SRAMs of the west region stand in two rows, those of eye 0 flush with the far edge of the north slices and those
 of eye 1 with the far edge of the south slices. Each row holds the three ``fakeram7_2048x39`` of its eye in R0 with
