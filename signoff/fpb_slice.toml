@@ -33,3 +33,7 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# the top's row-window SRAMs, which the slice's bench runs around it
+[[macro]]
+name = "fakeram7_2048x39"
