@@ -439,15 +439,48 @@ instead of 182 x 147 um. The logic region between the SRAM row and the port edge
    * - utilization
      - 54.2%
    * - setup at SS, SRAM clocks 50 ps early
-     - worst slack +52.6 ps, no failing endpoint
+     - worst slack +27.4 ps, no failing endpoint
    * - hold at FF into the SRAMs, SRAM clocks 30 ps early
-     - worst slack +26.7 ps
+     - worst slack +28.2 ps
    * - global routing on M2 to M6
-     - 19.9% of the tracks, M3 the fullest at 27.2%, no overflow
+     - 20.2% of the tracks, M3 the fullest at 26.6%, no overflow
+
+The SRAM row stands 24 nm below the core's north edge. The SRAMs that are turned over (R180 and MX) would otherwise
+have their M4 pins half a track off the M4 grid, and the router then finds no access to any of their pins.
 
 The four scan chains meet at the scan pins in the middle of the port edge. Each chain takes a sector around them and
 runs out through one half of it and back through the other in rings of 10 um, so that its first and last flops lie
 within 20 um of its pins.
+
+Slice clock tree as built
+-------------------------
+
+The slice's tree starts at its clock pin in the middle of the port edge and is built on LVT buffers with the wire
+values of M5, with the skew among the flops bounded at 40 ps. The eight SRAM clock pins get a clock latency of -50 ps
+before the tree is built, which the tree builder turns into skew, so that they are clocked ahead of the registers that
+drive their inputs. The figures below are from the routed slice with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - insertion delay, clock pin to the flops
+     - 250 to 266 ps
+     - 138 to 155 ps
+   * - insertion delay, clock pin to the SRAM clock pins
+     - 210 to 215 ps
+     - 119 to 121 ps
+   * - SRAM clock ahead of its input registers
+     - 45 to 47 ps
+     - 27 to 29 ps
+   * - skew among the flops
+     - 16.4 ps
+     - 16.8 ps
+
+The slice's insertion delay is a little above the 200 to 250 ps first assumed under "Clock distribution", which leaves
+the top's trunk and H-tree about 330 ps of the 595 ps limit.
 
 Top floorplan as built
 ----------------------
