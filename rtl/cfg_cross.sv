@@ -46,6 +46,7 @@ module cfg_cross (
   logic [WIDTH-1:0]  send_data;
   logic [WIDTH-1:0]  recv_data;
   logic              recv_valid;
+  logic              apb_rst_n_seen;
   logic              update;
   logic [3:0][27:0]  apb_base;
   logic [3:0]        next_ctrl;
@@ -92,10 +93,20 @@ module cfg_cross (
           next_gaze0_x, next_gaze0_y, next_gaze1_x, next_gaze1_y, next_radius0, next_radius1,
           next_scale0, next_scale1, next_base, next_buf_sel} = recv_data;
 
+  // apb-side reset as seen from the main domain
+  sync_2ff u_apb_reset_sync (
+    .clk      (clk),
+    .async_in (prst_n),
+    .sync_out (apb_rst_n_seen)
+  );
+
   // the data stays held until the acknowledge has crossed back, so the copy is
   // taken a cycle after the request is seen
+  // An apb reset returns the request to zero, which can replay the last transfer with the settings from before
+  // the reset. The request moves a pclk cycle after prst_n, and clk runs ten times faster, so that replay lands
+  // while apb_rst_n_seen is low and is dropped here.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !apb_rst_n_seen) begin
       update <= 1'b0;
     end
     else begin
@@ -103,9 +114,10 @@ module cfg_cross (
     end
   end
 
-  // main-domain copy, reset to the register defaults
+  // main-domain copy, reset to the register defaults with either side, so that after an apb reset the streams
+  // stop at their next frame boundary without waiting for the defaults to be sent
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !apb_rst_n_seen) begin
       ctrl <= '0;
       cam_width <= 12'h800;
       cam_height <= 12'h800;

@@ -44,8 +44,9 @@ module toggle_cross #(
     end
   end
 
-  // held until the acknowledge has come back, so it needs no reset; a reset of the
-  // send side can toggle the request once more, which only delivers the same data again
+  // held until the acknowledge has come back, so it needs no reset
+  // A reset of the send side can toggle the request once more and deliver the held data again. A receiver that
+  // must not see settings from before that reset ignores recv_valid while it sees the send side in reset.
   always_ff @(posedge send_clk) begin
     if (launch) begin
       hold <= send_data;
