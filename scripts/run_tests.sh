@@ -4,23 +4,18 @@ cd "$(dirname "$0")/.."
 
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
+rm -f "$log_dir"/*.status
+threads=${THREADS:-8}
 
+# Each step writes its log and a status file, so that steps in the background report like the others.
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "== $name"
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
+    echo "pass $((SECONDS - start))" > "$log_dir/$name.status"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAIL ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
-    tail -n 25 "$log_dir/$name.log" | sed 's/^/   | /'
+    echo "FAIL $((SECONDS - start))" > "$log_dir/$name.status"
   fi
 }
 
@@ -28,21 +23,43 @@ signoff_only() {
   local config=$1
   local groups=$2
   local out=$3
-  signoff run "$config" --only "$groups" -j "${THREADS:-8}" --out "$out"
+  local cores=$4
+  signoff run "$config" --only "$groups" -j "$cores" --out "$out"
 }
 
 step tools make --no-print-directory tools-check
 step model "${PYTHON:-/usr/bin/python3}" -m unittest discover -s model
 step cases make --no-print-directory check-cases
 step lock signoff lock
-step top_function signoff_only signoff/fpb_top.toml lock,design,bench,mutants "$log_dir/top_function"
-step slice_function signoff_only signoff/fpb_slice.toml lock,design,bench,mutants "$log_dir/slice_function"
-step slice_flow make --no-print-directory ci-flow
-step slice_early make --no-print-directory early-slice
-step top_early make --no-print-directory early-top
+
+# the bench and mutant checks of both levels run beside the layout flow
+function_cores=$(( (threads + 1) / 2 ))
+step top_function signoff_only signoff/fpb_top.toml lock,design,bench,mutants "$log_dir/top_function" \
+  "$function_cores" &
+step slice_function signoff_only signoff/fpb_slice.toml lock,design,bench,mutants "$log_dir/slice_function" \
+  "$function_cores" &
+
+step slice_flow make --no-print-directory ci-flow THREADS="$threads"
+step slice_early make --no-print-directory early-slice THREADS="$threads"
+step top_early make --no-print-directory early-top THREADS="$threads"
+wait
+
+passed=0
+failed=0
+for name in tools model cases lock top_function slice_function slice_flow slice_early top_early; do
+  verdict=FAIL
+  seconds=0
+  if [ -f "$log_dir/$name.status" ]; then
+    read -r verdict seconds < "$log_dir/$name.status"
+  fi
+  echo "== $name: $verdict ($seconds s)"
+  if [ "$verdict" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -n 25 "$log_dir/$name.log" | sed 's/^/   | /'
+  fi
+done
 
 echo "test: $passed passed, $failed failed"
-if [ "$failed" -ne 0 ]; then
-  echo "failed steps: ${failures[*]}"
-  exit 1
-fi
+[ "$failed" -eq 0 ]
