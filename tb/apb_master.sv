@@ -31,61 +31,111 @@ module apb_master (
     pstrb = '0;
   end
 
-  // inputs change 1 ns after the edge, so the slave never sees them change on its own edge
-  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                        output logic [31:0] read_data, output logic error);
-    int waited;
-    @(posedge pclk);
-    #1ns;
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = write;
-    paddr = address;
-    pwdata = data;
-    pstrb = write ? 4'hf : 4'h0;
-    @(posedge pclk);
-    #1ns;
-    penable = 1'b1;
-    waited = 0;
-    do begin
-      @(posedge pclk);
-      waited++;
-      if (waited > timeout_cycles) begin
-        report($sformatf("no pready within %0d cycles at %h", timeout_cycles, address));
-        break;
-      end
-    end while (pready !== 1'b1);
-    wait_cycles = waited;
-    read_data = prdata;
-    error = pslverr;
-    #1ns;
-    psel = 1'b0;
-    penable = 1'b0;
-  endtask
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    bit          compare;
+    bit          check_error;
+    bit          expect_error;
+  } request_t;
+
+  request_t requests [$];
+  int issued = 0;
+  int completed = 0;
+  logic [31:0] read_data;
+  logic read_error;
+
+  // one process drives the bus, so each call site only queues its request and waits
+  function automatic int post(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [31:0] mask, input bit compare, input bit check_error,
+                              input bit expect_error);
+    request_t request;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.mask = mask;
+    request.compare = compare;
+    request.check_error = check_error;
+    request.expect_error = expect_error;
+    requests.push_back(request);
+    issued++;
+    return issued;
+  endfunction
 
   task automatic write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);
-    logic [31:0] ignored;
-    logic error;
-    access(1'b1, address, data, ignored, error);
-    if (error !== expect_error) begin
-      report($sformatf("write of %h to %h: pslverr %b, expected %0d", data, address, error, expect_error));
-    end
+    int ticket;
+    ticket = post(1'b1, address, data, '0, 1'b0, 1'b1, expect_error);
+    wait (completed >= ticket);
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
-    logic error;
-    access(1'b0, address, '0, data, error);
-    if (error !== expect_error) begin
-      report($sformatf("read of %h: pslverr %b, expected %0d", address, error, expect_error));
-    end
+    int ticket;
+    ticket = post(1'b0, address, '0, '0, 1'b0, 1'b1, expect_error);
+    wait (completed >= ticket);
+    data = read_data;
   endtask
 
   task automatic check(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
-    logic [31:0] data;
-    read(address, data);
-    if ((data & mask) !== (expected & mask)) begin
-      report($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
-    end
+    int ticket;
+    ticket = post(1'b0, address, expected, mask, 1'b1, 1'b1, 1'b0);
+    wait (completed >= ticket);
   endtask
+
+  // an access without the error check, for the first access after a reset
+  task automatic access(input logic [11:0] address, output logic [31:0] data, output logic error);
+    int ticket;
+    ticket = post(1'b0, address, '0, '0, 1'b0, 1'b0, 1'b0);
+    wait (completed >= ticket);
+    data = read_data;
+    error = read_error;
+  endtask
+
+  // inputs change 1 ns after the edge, so the slave never sees them change on its own edge
+  initial begin
+    request_t request;
+    int waited;
+    forever begin
+      wait (requests.size() > 0);
+      request = requests[0];
+      @(posedge pclk);
+      #1ns;
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = request.write;
+      paddr = request.address;
+      pwdata = request.data;
+      pstrb = request.write ? 4'hf : 4'h0;
+      @(posedge pclk);
+      #1ns;
+      penable = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge pclk);
+        waited++;
+        if (waited > timeout_cycles) begin
+          report($sformatf("no pready within %0d cycles at %h", timeout_cycles, request.address));
+          break;
+        end
+      end while (pready !== 1'b1);
+      wait_cycles = waited;
+      read_data = prdata;
+      read_error = pslverr;
+      if (request.check_error && pslverr !== request.expect_error) begin
+        report($sformatf("%s %h: pslverr %b, expected %0d", request.write ? "write to" : "read of", request.address,
+                         pslverr, request.expect_error));
+      end
+      if (request.compare && (prdata & request.mask) !== (request.data & request.mask)) begin
+        report($sformatf("register %h reads %h, expected %h under mask %h", request.address, prdata, request.data,
+                         request.mask));
+      end
+      #1ns;
+      psel = 1'b0;
+      penable = 1'b0;
+      void'(requests.pop_front());
+      completed++;
+    end
+  end
 
 endmodule

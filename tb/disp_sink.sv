@@ -83,6 +83,7 @@ module disp_sink (
     column = 0;
     current_queued = expected.size() > 0;
     current = current_queued ? expected.pop_front() : default_frame;
+    $display("%t disp%0d frame %0d starts, checked against %0d", $time, eye, frames_done, current);
     if (current == NONE) begin
       report("a frame starts while none is expected");
     end
@@ -122,6 +123,7 @@ module disp_sink (
       column = 0;
       line++;
       if (line == height) begin
+        $display("%t disp%0d frame %0d ends", $time, eye, frames_done);
         in_frame = 0;
         frames_done++;
       end

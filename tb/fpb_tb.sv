@@ -423,7 +423,7 @@ module fpb_tb;
   endfunction
 
   // source pyramid into a buffer
-  task automatic preload(input int eye, input int buffer, input string prefix);
+  task automatic load_pyramid(input int eye, input int buffer, input string prefix);
     logic [31:0] image [int];
     for (int level = 0; level < 3; level++) begin
       image.delete();
@@ -441,7 +441,7 @@ module fpb_tb;
   endtask
 
   // camera pyramid against the model
-  task automatic check_pyramid(input int eye, input int buffer);
+  task automatic compare_pyramid(input int eye, input int buffer);
     logic [31:0] image [int];
     logic [39:0] address;
     logic [31:0] value;
@@ -496,7 +496,7 @@ module fpb_tb;
     u_apb.read(address, data);
   endtask
 
-  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit,
+  task automatic poll_status(input logic [31:0] mask, input logic [31:0] value, input int limit,
                              input string what);
     logic [31:0] status;
     for (int k = 0; k < limit; k++) begin
@@ -526,7 +526,7 @@ module fpb_tb;
   endfunction
 
   // registers of a case
-  task automatic program_case();
+  task automatic write_case_registers();
     u_apb.write(CAM_SIZE, size_word(params[P_CAM_WIDTH], params[P_CAM_HEIGHT]));
     u_apb.write(DISP_SIZE, size_word(params[P_DISP_WIDTH], params[P_DISP_HEIGHT]));
     u_apb.write(GAZE0, gaze_word(0, 0));
@@ -541,7 +541,7 @@ module fpb_tb;
     u_apb.write(BUF_SEL, buf_sel_value);
   endtask
 
-  task automatic check_case_registers();
+  task automatic compare_case_registers();
     u_apb.check(CTRL, ctrl_value);
     u_apb.check(CAM_SIZE, size_word(params[P_CAM_WIDTH], params[P_CAM_HEIGHT]));
     u_apb.check(DISP_SIZE, size_word(params[P_DISP_WIDTH], params[P_DISP_HEIGHT]));
@@ -557,7 +557,7 @@ module fpb_tb;
     u_apb.check(BUF_SEL, buf_sel_value);
   endtask
 
-  task automatic check_defaults();
+  task automatic compare_defaults();
     u_apb.check(ID, ID_VALUE);
     u_apb.check(CTRL, 32'h0);
     u_apb.check(ERR, 32'h0);
@@ -580,7 +580,7 @@ module fpb_tb;
   // mesh words up to one vertex past the last display cell
   logic [127:0] mesh_words [int];
 
-  task automatic write_mesh(input int eye, input int source_eye, input bit expect_error = 0);
+  task automatic program_mesh(input int eye, input int source_eye, input bit expect_error = 0);
     logic [127:0] words [int];
     int last_column;
     int last_row;
@@ -664,7 +664,7 @@ module fpb_tb;
   endfunction
 
   // case set-up
-  task automatic start_case(input string name, input int write_buffer, input int read_buffer);
+  task automatic set_up_case(input string name, input int write_buffer, input int read_buffer);
     load_case(name);
     set_buffers();
     buf_sel_value = buf_sel_word(write_buffer, read_buffer, write_buffer, read_buffer);
@@ -674,13 +674,13 @@ module fpb_tb;
     power_on();
 
     phase = "configuration";
-    wait_status(MAIN_RESET, '0, 100, "main domain out of reset");
+    poll_status(MAIN_RESET, '0, 100, "main domain out of reset");
     u_apb.check(ID, ID_VALUE);
     u_apb.check(CTRL, 32'h0);
     u_apb.check(STATUS, MESH_READY, MESH_READY | MAIN_RESET | CAM_ACTIVE | REND_ACTIVE);
-    program_case();
-    write_mesh(0, 0);
-    write_mesh(1, 1);
+    write_case_registers();
+    program_mesh(0, 0);
+    program_mesh(1, 1);
 
     u_cam0.width = params[P_CAM_WIDTH];
     u_cam0.height = params[P_CAM_HEIGHT];
@@ -697,8 +697,108 @@ module fpb_tb;
     u_disp1.height = params[P_DISP_HEIGHT];
     u_disp0.load(case_file("disp0.hex"), 0);
     u_disp1.load(case_file("disp1.hex"), 0);
-    preload(0, read_buffer, "src0");
-    preload(1, read_buffer, "src1");
+    load_pyramid(0, read_buffer, "src0");
+    load_pyramid(1, read_buffer, "src1");
+  endtask
+
+  // heavy steps run in one process, so that the simulator keeps one copy of their code
+  localparam int SET_UP_CASE = 0;
+  localparam int LOAD_PYRAMID = 1;
+  localparam int COMPARE_PYRAMID = 2;
+  localparam int POLL_STATUS = 3;
+  localparam int WRITE_REGISTERS = 4;
+  localparam int COMPARE_REGISTERS = 5;
+  localparam int COMPARE_DEFAULTS = 6;
+  localparam int PROGRAM_MESH = 7;
+  localparam int SETTLE_WRITES = 8;
+
+  typedef struct {
+    int          kind;
+    int          first;
+    int          second;
+    int          third;
+    string       name;
+    logic [31:0] mask;
+    logic [31:0] value;
+  } step_t;
+
+  step_t steps [$];
+  int steps_posted = 0;
+  int steps_done = 0;
+
+  task automatic run_step(input int kind, input int first = 0, input int second = 0, input int third = 0,
+                          input string name = "", input logic [31:0] mask = '0, input logic [31:0] value = '0);
+    step_t step;
+    int ticket;
+    step.kind = kind;
+    step.first = first;
+    step.second = second;
+    step.third = third;
+    step.name = name;
+    step.mask = mask;
+    step.value = value;
+    steps.push_back(step);
+    steps_posted++;
+    ticket = steps_posted;
+    wait (steps_done >= ticket);
+  endtask
+
+  initial begin
+    step_t step;
+    forever begin
+      wait (steps.size() > 0);
+      step = steps[0];
+      case (step.kind)
+        SET_UP_CASE: set_up_case(step.name, step.first, step.second);
+        LOAD_PYRAMID: load_pyramid(step.first, step.second, step.name);
+        COMPARE_PYRAMID: compare_pyramid(step.first, step.second);
+        POLL_STATUS: poll_status(step.mask, step.value, step.first, step.name);
+        WRITE_REGISTERS: write_case_registers();
+        COMPARE_REGISTERS: compare_case_registers();
+        COMPARE_DEFAULTS: compare_defaults();
+        PROGRAM_MESH: program_mesh(step.first, step.second, step.third);
+        SETTLE_WRITES: settle_writes(step.first);
+        default: report($sformatf("unknown step %0d", step.kind));
+      endcase
+      void'(steps.pop_front());
+      steps_done++;
+    end
+  end
+
+  task automatic start_case(input string name, input int write_buffer, input int read_buffer);
+    run_step(SET_UP_CASE, write_buffer, read_buffer, 0, name);
+  endtask
+
+  task automatic preload(input int eye, input int buffer, input string prefix);
+    run_step(LOAD_PYRAMID, eye, buffer, 0, prefix);
+  endtask
+
+  task automatic check_pyramid(input int eye, input int buffer);
+    run_step(COMPARE_PYRAMID, eye, buffer);
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit, input string what);
+    run_step(POLL_STATUS, limit, 0, 0, what, mask, value);
+  endtask
+
+  task automatic program_case();
+    run_step(WRITE_REGISTERS);
+  endtask
+
+  task automatic check_case_registers();
+    run_step(COMPARE_REGISTERS);
+  endtask
+
+  task automatic check_defaults();
+    run_step(COMPARE_DEFAULTS);
+  endtask
+
+  task automatic write_mesh(input int eye, input int source_eye, input bit expect_error = 0);
+    run_step(PROGRAM_MESH, eye, source_eye, int'(expect_error));
+  endtask
+
+  task automatic wait_writes(input int quiet_cycles = 300);
+    run_step(SETTLE_WRITES, quiet_cycles);
   endtask
 
   task automatic expect_display_frames(input int frames);
@@ -738,10 +838,10 @@ module fpb_tb;
   endtask
 
   // the camera path is idle and no write has been seen for a while
-  task automatic wait_writes(input int quiet_cycles = 300);
+  task automatic settle_writes(input int quiet_cycles = 300);
     wait_cameras();
     phase = "waiting for the camera writes";
-    wait_status(CAM_ACTIVE, '0, 400, "cameras idle");
+    poll_status(CAM_ACTIVE, '0, 400, "cameras idle");
     while (!u_dram.idle() || longint'(cycle) - u_dram.last_write_cycle < quiet_cycles) begin
       @(posedge clk);
     end
@@ -824,9 +924,8 @@ module fpb_tb;
 
   // reset of clk alone in mid-frame with reads outstanding
   task automatic test_reset_clk();
-    logic [31:0] status;
     logic [127:0] garbage;
-    longint release_cycle;
+    longint writes;
     start_case("small", 1, 0);
     u_disp0.default_frame = 0;
     u_disp1.default_frame = 0;
@@ -839,17 +938,6 @@ module fpb_tb;
     while (!u_cam0.done()) begin
       @(posedge clk);
     end
-    u_cam1.send(0);
-    while (u_cam1.accepted < 48) begin
-      @(posedge clk);
-    end
-    phase = "waiting for reads outstanding in mid-frame";
-    while (!(u_dram.read_bursts.size() > 0 && u_disp0.frame_beats() > 16 && u_disp1.frame_beats() > 16)) begin
-      @(posedge clk);
-    end
-    if (u_cam1.done()) begin
-      report("camera 1 finished its frame before the reset point");
-    end
 
     // mesh data staged before the reset, committed while it lasts
     garbage = {4{32'h5a5a_a5a5}};
@@ -857,33 +945,55 @@ module fpb_tb;
     for (int k = 0; k < 3; k++) begin
       u_apb.write(MESH_DATA0 + 12'(4 * k), garbage[32 * k +: 32]);
     end
+
+    // both eyes early in a frame with reads outstanding, camera 1 early in its frame
+    phase = "waiting for reads outstanding in mid-frame";
+    while (!(u_dram.read_bursts.size() > 0 && u_disp0.frame_beats() > 16 && u_disp0.frame_beats() < 200 &&
+             u_disp1.frame_beats() > 16 && u_disp1.frame_beats() < 200)) begin
+      @(posedge clk);
+    end
+    u_cam1.send(0);
+    while (u_cam1.accepted < 48) begin
+      @(posedge clk);
+    end
+
     phase = "main reset";
-    $display("%t main reset with %0d read bursts outstanding, display beats %0d and %0d into the frame",
-             $time, u_dram.read_bursts.size(), u_disp0.frame_beats(), u_disp1.frame_beats());
+    $display("%t main reset with %0d read bursts outstanding, display beats %0d and %0d into the frame", $time,
+             u_dram.read_bursts.size(), u_disp0.frame_beats(), u_disp1.frame_beats());
     $display("%t camera 1 holds pixel %0d of its frame", $time, u_cam1.accepted);
+    if (u_dram.read_bursts.size() == 0 || u_cam1.done()) begin
+      report("the reset point has no read outstanding or camera 1 is not in mid-frame");
+    end
     fork
       main_reset(300);
       begin
         repeat (8) @(posedge pclk);
         u_dram.clear_written();
+        writes = u_dram.write_beat_count;
         u_cam0.send(1);
         u_apb.check(STATUS, MAIN_RESET, MAIN_RESET);
         u_apb.write(MESH_DATA0 + 12'hc, garbage[127:96], 1'b1);
         u_apb.check(MESH_ADDR, 32'h0);
       end
     join
-    u_cam1.send(1);
-    release_cycle = longint'(cycle);
 
+    // camera 0 offers the first beat of a frame in the first cycle after the reset
     phase = "after the main reset";
     wait_status(MAIN_RESET, '0, 100, "main domain out of reset");
     $display("%t camera 0 took its first beat %0d cycles after rst_n rose", $time,
              cam0_first_accept - main_release_cycle);
-    if (cam0_first_accept < 0 || cam0_first_accept - main_release_cycle > 24) begin
-      report($sformatf("camera 0 beat held through the reset was not taken within 24 cycles (%0d)",
+    if (cam0_first_accept < 0 || cam0_first_accept - main_release_cycle > 20) begin
+      report($sformatf("camera 0 beat held through the reset was not taken within 20 cycles (%0d)",
                        cam0_first_accept < 0 ? -1 : cam0_first_accept - main_release_cycle));
     end
     check_case_registers();
+    while (!u_cam0.done()) begin
+      @(posedge clk);
+    end
+    $display("%t camera 0 frame offered at the end of the reset: %0d beats written", $time,
+             u_dram.write_beat_count - writes);
+    u_cam0.send(1);
+    u_cam1.send(1);
 
     // two whole frames after the reset, then rendering stops
     wait_frames(u_disp0.frames_done + 2, u_disp1.frames_done + 2);
@@ -911,25 +1021,21 @@ module fpb_tb;
     logic [31:0] data;
     logic error;
     longint writes;
+    int frame;
     int frames0;
     int frames1;
-    start_case("small", 1, 0);
+    start_case("gaze_edge", 1, 0);
+    frame = int'(params[P_CAM_FRAMES]) - 1;
     u_disp0.default_frame = 0;
     u_disp1.default_frame = 0;
 
     phase = "streaming before the APB reset";
     write_ctrl(CAM0_EN | CAM1_EN | REND0_EN | REND1_EN);
     wait_config();
-    u_cam0.send(0);
-    u_cam1.send(0);
     wait_frames(1, 1);
-    while (!u_cam0.done() || !u_cam1.done()) begin
-      @(posedge clk);
-    end
-    u_dram.clear_written();
-    u_cam0.send(1);
-    u_cam1.send(1);
-    while (u_cam0.accepted < 256 + 64) begin
+    u_cam0.send(frame);
+    u_cam1.send(frame);
+    while (u_cam0.accepted < 256 || u_cam1.accepted < 256) begin
       @(posedge clk);
     end
     while (u_disp0.frame_beats() < 64 || u_disp1.frame_beats() < 64) begin
@@ -942,13 +1048,13 @@ module fpb_tb;
     u_disp1.default_frame = NONE;
     frames0 = u_disp0.frames_done + 1;
     frames1 = u_disp1.frames_done + 1;
-    $display("%t APB reset, display beats %0d and %0d into the frame, camera 0 at pixel %0d", $time,
-             u_disp0.frame_beats(), u_disp1.frame_beats(), u_cam0.accepted - 256);
+    $display("%t APB reset, display beats %0d and %0d into the frame, cameras at pixels %0d and %0d", $time,
+             u_disp0.frame_beats(), u_disp1.frame_beats(), u_cam0.accepted, u_cam1.accepted);
     fork
-      apb_reset(30);
+      apb_reset(reset_cycles);
       begin
         @(posedge presetn);
-        u_apb.access(1'b0, ID, '0, data, error);
+        u_apb.access(ID, data, error);
         $display("%t first APB access after the reset waited %0d cycles for pready", $time, u_apb.wait_cycles);
         if (data !== ID_VALUE || error !== 1'b0) begin
           report($sformatf("first access after the APB reset: ID %h, pslverr %b", data, error));
@@ -956,6 +1062,9 @@ module fpb_tb;
       end
     join
     check_defaults();
+    if (u_cam0.done() || u_cam1.done() || u_disp0.frames_done >= frames0 || u_disp1.frames_done >= frames1) begin
+      report("a frame in progress at the APB reset ended before the defaults were read back");
+    end
 
     wait_frames(frames0, frames1);
     wait_writes();
@@ -966,8 +1075,8 @@ module fpb_tb;
     // a further camera frame is discarded
     phase = "frames after the APB reset";
     writes = u_dram.write_beat_count;
-    u_cam0.send(0);
-    u_cam1.send(0);
+    u_cam0.send(frame);
+    u_cam1.send(frame);
     wait_cameras();
     repeat (400) @(posedge clk);
     if (u_dram.write_beat_count != writes) begin
@@ -1096,7 +1205,7 @@ module fpb_tb;
     u_disp1.default_frame = NONE;
     wait_frames(3, frames + 2);
     wait_rendering_idle();
-    u_apb.check(BUF_ACTIVE, buf_sel_value);
+    u_apb.check(BUF_ACTIVE, buf_sel_word(0, 1, 0, 1));
   endtask
 
   // one eye between two beats of a given frame
