@@ -114,10 +114,12 @@ module cfg_cross (
     end
   end
 
-  // main-domain copy, reset to the register defaults with either side, so that after an apb reset the streams
-  // stop at their next frame boundary without waiting for the defaults to be sent
+  // main-domain copy, reset to the register defaults with the apb side only
+  // After an apb reset the streams stop at their next frame boundary without waiting for the defaults to be sent.
+  // The copy survives a reset of the main domain, so a camera frame that starts just after that reset is taken in
+  // with the registers' settings rather than the defaults.
   always_ff @(posedge clk) begin
-    if (!rst_n || !apb_rst_n_seen) begin
+    if (!apb_rst_n_seen) begin
       ctrl <= '0;
       cam_width <= 12'h800;
       cam_height <= 12'h800;
