@@ -351,25 +351,38 @@ module fpb_tb;
 
   // four-state check of the control outputs, from the cycle in which the reset has acted
   bit xcheck = 0;
+  int apb_cycle = 0;
+  logic [17:0] unknown_seen = '0;
+  longint unknown_cycles = 0;
 
+  function automatic void check_known(input logic [17:0] controls);
+    string names [18] = '{"cam0_tready", "cam1_tready", "disp0_tvalid", "disp0_tlast", "disp0_tuser", "disp1_tvalid",
+                          "disp1_tlast", "disp1_tuser", "m_axi_awvalid", "m_axi_wvalid", "m_axi_wlast",
+                          "m_axi_bready", "m_axi_arvalid", "m_axi_rready", "apb_pready", "apb_pslverr", "", ""};
+    for (int k = 0; k < 16; k++) begin
+      if ($isunknown(controls[k])) begin
+        unknown_cycles++;
+        if (!unknown_seen[k]) begin
+          unknown_seen[k] = 1'b1;
+          report($sformatf("%s is unknown", names[k]));
+        end
+      end
+    end
+  endfunction
+
+  // both resets are low from time 0, so they have acted after six cycles of each clock
   always @(posedge clk) begin
-    if (xcheck && main_reset_seen) begin
-      if ($isunknown({cam0_tready, cam1_tready, disp0_tvalid, disp0_tlast, disp0_tuser, disp1_tvalid, disp1_tlast,
-                      disp1_tuser})) begin
-        report($sformatf("unknown stream control: cam tready %b %b, disp0 %b%b%b, disp1 %b%b%b", cam0_tready,
-                         cam1_tready, disp0_tvalid, disp0_tlast, disp0_tuser, disp1_tvalid, disp1_tlast,
-                         disp1_tuser));
-      end
-      if ($isunknown({m_axi_awvalid, m_axi_wvalid, m_axi_wlast, m_axi_bready, m_axi_arvalid, m_axi_rready})) begin
-        report($sformatf("unknown AXI control: awvalid %b wvalid %b wlast %b bready %b arvalid %b rready %b",
-                         m_axi_awvalid, m_axi_wvalid, m_axi_wlast, m_axi_bready, m_axi_arvalid, m_axi_rready));
-      end
+    if (xcheck && cycle > 6) begin
+      check_known({4'b0000, m_axi_rready, m_axi_arvalid, m_axi_bready, m_axi_wlast, m_axi_wvalid,
+                   m_axi_awvalid, disp1_tuser, disp1_tlast, disp1_tvalid, disp0_tuser, disp0_tlast, disp0_tvalid,
+                   cam1_tready, cam0_tready});
     end
   end
 
   always @(posedge pclk) begin
-    if (xcheck && apb_reset_seen && $isunknown({apb_pready, apb_pslverr})) begin
-      report($sformatf("unknown APB control: pready %b pslverr %b", apb_pready, apb_pslverr));
+    apb_cycle++;
+    if (xcheck && apb_cycle > 6) begin
+      check_known({2'b00, apb_pslverr, apb_pready, 14'h0});
     end
   end
 
@@ -889,6 +902,7 @@ module fpb_tb;
     end
     else begin
       $display("BENCH FAIL");
+      $fatal(1, "%0d errors", total);
     end
     $finish;
   endtask
@@ -1314,6 +1328,7 @@ module fpb_tb;
     write_ctrl(32'h0);
     wait_frames(1, 1);
     wait_rendering_idle();
+    $display("%t control outputs unknown in %0d signal cycles after the reset acted", $time, unknown_cycles);
   endtask
 
   initial begin
@@ -1378,7 +1393,7 @@ module fpb_tb;
         test_cam_resync();
       end
       "xcheck": begin
-        watchdog_ns = 200000;
+        watchdog_ns = 20000;
         test_xcheck();
       end
       default: begin
