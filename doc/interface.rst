@@ -35,8 +35,8 @@ A reset of ``clk`` alone (``rst_n`` low, ``presetn`` high):
 
 * clears the cameras, the pyramid builders, the AXI master, the read arbiter, the display merge and all four slices,
   and abandons every AXI transaction in flight. The AXI interconnect is reset by the same ``rst_n``.
-* keeps every APB register. After ``rst_n`` is released the configuration is sent to the main domain again, and intake
-  and rendering resume at their next frame boundary.
+* keeps every APB register, and the main domain keeps its copy of them, so intake and rendering resume at their
+  next frame boundary after the release. The configuration is also sent to the main domain again after the release.
 * ends every APB access that needs the main domain (a mesh word commit) with ``PSLVERR`` and no effect while the main
   domain is in reset. While it is in reset, ``STATUS`` reads ``MAIN_RESET`` as 1, and ``CAM_ACTIVE``, ``REND_ACTIVE``,
   ``MESH_READY``, ``BUF_ACTIVE`` and ``FRAMES`` read 0 until the first status transfer after the reset.
@@ -44,7 +44,9 @@ A reset of ``clk`` alone (``rst_n`` low, ``presetn`` high):
 A reset of ``pclk`` alone (``presetn`` low, ``rst_n`` high):
 
 * returns every APB register to its default. The defaults disable intake and rendering, which then stop at the next
-  frame boundary of each stream. A frame in progress completes.
+  frame boundary of each stream. A frame in progress completes. The main domain takes the defaults about two ``pclk``
+  cycles and three ``clk`` cycles after ``presetn`` falls, so a frame that ends within that time may still be followed
+  by one more.
 * leaves the mesh SRAMs and the main-domain state untouched.
 
 While the logic behind a port is in reset the port accepts no transfer: ``cam*_tready``, ``m_axi_awvalid``,
