@@ -109,6 +109,11 @@ module axi_dram (
   longint read_burst_count = 0;
   longint write_burst_count = 0;
   longint unloaded_reads = 0;
+  longint full_read_bursts = 0;
+  longint read_lengths [16] = '{default: 0};
+  longint boundary_read_bursts = 0;
+  longint read_streak = 0;
+  longint longest_read_streak = 0;
 
   function automatic void report(input string message);
     error_count++;
@@ -249,6 +254,13 @@ module axi_dram (
         end
         read_bursts.push_back(burst);
         read_burst_count++;
+        if (arlen == 8'd15) begin
+          full_read_bursts++;
+        end
+        read_lengths[arlen[3:0]]++;
+        if (((araddr + (40'(arlen) + 1) * 32) & 40'hfff) == 40'h0) begin
+          boundary_read_bursts++;
+        end
       end
       arready <= $urandom_range(99) < address_ready_percent;
     end
@@ -284,6 +296,8 @@ module axi_dram (
       if (rvalid && !rready) begin
         report($sformatf("rready low with rvalid, id %h", rid));
       end
+      read_streak = rvalid && rready ? read_streak + 1 : 0;
+      longest_read_streak = read_streak > longest_read_streak ? read_streak : longest_read_streak;
       if (!rvalid || rready) begin
         eligible.delete();
         seen = '{default: 1'b0};

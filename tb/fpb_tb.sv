@@ -869,7 +869,8 @@ module fpb_tb;
     u_apb.check(FRAMES, {8'(display1), 8'(display0), 8'(camera1), 8'(camera0)});
   endtask
 
-  task automatic print_figures();
+  // only the throughput runs give figures, since the others stall on purpose
+  task automatic print_figures(input bit figures);
     longint first;
     longint last;
     real display_rate;
@@ -878,20 +879,31 @@ module fpb_tb;
     last = u_disp0.last_beat > u_disp1.last_beat ? u_disp0.last_beat : u_disp1.last_beat;
     display_rate = 2.0 * real'(u_disp0.beats + u_disp1.beats) / real'(last - first + 1);
     $display("display: %0d + %0d beats in cycles %0d to %0d", u_disp0.beats, u_disp1.beats, first, last);
-    $display("FIGURE display_px_per_cycle %.3f", display_rate);
+    $display("%s display_px_per_cycle %.3f", figures ? "FIGURE" : "rate", display_rate);
     first = u_cam0.first_accept < u_cam1.first_accept ? u_cam0.first_accept : u_cam1.first_accept;
     last = u_cam0.last_accept > u_cam1.last_accept ? u_cam0.last_accept : u_cam1.last_accept;
     camera_rate = real'(u_cam0.accepted + u_cam1.accepted) / real'(last - first + 1);
     $display("camera: %0d + %0d pixels in cycles %0d to %0d", u_cam0.accepted, u_cam1.accepted, first, last);
-    $display("FIGURE camera_px_per_cycle %.3f", camera_rate);
+    $display("%s camera_px_per_cycle %.3f", figures ? "FIGURE" : "rate", camera_rate);
+    if (figures && (display_rate < 2.51 || camera_rate < 0.72)) begin
+      report($sformatf("throughput below the specification's 2.51 display and 0.72 camera pixels a cycle"));
+    end
   endtask
 
   task automatic finish_test();
     int total;
+    string lengths;
     phase = "finishing";
     $display("dram: %0d read bursts, %0d read beats (%0d with SLVERR), %0d write bursts, %0d write beats",
              u_dram.read_burst_count, u_dram.read_beats, u_dram.read_error_beats, u_dram.write_burst_count,
              u_dram.write_beat_count);
+    $display("dram: %0d read bursts of 16 beats, %0d ending on a 4 KB boundary, %0d read beats back to back at most",
+             u_dram.full_read_bursts, u_dram.boundary_read_bursts, u_dram.longest_read_streak);
+    lengths = "";
+    for (int k = 0; k < 16; k++) begin
+      lengths = {lengths, $sformatf(" %0d", u_dram.read_lengths[k])};
+    end
+    $display("dram: read bursts of 1 to 16 beats:%s", lengths);
     $display("displays: %0d and %0d frames, %0d and %0d beats", u_disp0.frames_done, u_disp1.frames_done,
              u_disp0.beats, u_disp1.beats);
     $display("cameras: %0d and %0d pixels accepted", u_cam0.accepted, u_cam1.accepted);
@@ -908,7 +920,8 @@ module fpb_tb;
   endtask
 
   // cameras and both eyes streaming together
-  task automatic stream_case(input string name, input int display_frames, input int camera_frames);
+  task automatic stream_case(input string name, input int display_frames, input int camera_frames,
+                             input bit figures = 0);
     start_case(name, 1, 0);
     expect_display_frames(display_frames);
 
@@ -933,7 +946,7 @@ module fpb_tb;
     check_frames(camera_frames, camera_frames, display_frames, display_frames);
     u_apb.check(ERR, 32'h0);
     u_apb.check(BUF_ACTIVE, buf_sel_value);
-    print_figures();
+    print_figures(figures);
   endtask
 
   // reset of clk alone in mid-frame with reads outstanding
@@ -979,17 +992,21 @@ module fpb_tb;
       report("the reset point has no read outstanding or camera 1 is not in mid-frame");
     end
     fork
-      main_reset(300);
+      main_reset(400);
       begin
         repeat (8) @(posedge pclk);
         u_dram.clear_written();
         writes = u_dram.write_beat_count;
         u_cam0.send(1);
-        u_apb.check(STATUS, MAIN_RESET, MAIN_RESET);
+        u_apb.check(STATUS, MAIN_RESET, ~CFG_BUSY);
+        u_apb.check(BUF_ACTIVE, 32'h0);
+        u_apb.check(FRAMES, 32'h0);
         u_apb.write(MESH_DATA0 + 12'hc, garbage[127:96], 1'b1);
         u_apb.check(MESH_ADDR, 32'h0);
       end
     join
+    repeat (19) @(posedge clk);
+    u_apb.check(CTRL, ctrl_value);
 
     // camera 0 offers the first beat of a frame in the first cycle after the reset
     phase = "after the main reset";
@@ -1001,13 +1018,14 @@ module fpb_tb;
                        cam0_first_accept < 0 ? -1 : cam0_first_accept - main_release_cycle));
     end
     check_case_registers();
-    while (!u_cam0.done()) begin
-      @(posedge clk);
-    end
-    $display("%t camera 0 frame offered at the end of the reset: %0d beats written", $time,
-             u_dram.write_beat_count - writes);
-    u_cam0.send(1);
     u_cam1.send(1);
+    wait_writes();
+    check_pyramid(0, 1);
+    check_pyramid(1, 1);
+    if (u_dram.write_beat_count - writes != 2 * frame_write_beats()) begin
+      report($sformatf("%0d beats written after the reset, expected one frame of each camera (%0d beats)",
+                       u_dram.write_beat_count - writes, 2 * frame_write_beats()));
+    end
 
     // two whole frames after the reset, then rendering stops
     wait_frames(u_disp0.frames_done + 2, u_disp1.frames_done + 2);
@@ -1020,8 +1038,6 @@ module fpb_tb;
     wait_rendering_idle();
 
     phase = "final checks";
-    check_pyramid(0, 1);
-    check_pyramid(1, 1);
     u_apb.check(ERR, 32'h0);
     $display("displays abandoned %0d and %0d frames at the reset", u_disp0.frames_abandoned,
              u_disp1.frames_abandoned);
@@ -1344,11 +1360,11 @@ module fpb_tb;
     case (test_name)
       "workload": begin
         watchdog_ns = 200000;
-        stream_case("workload", 2, 2);
+        stream_case("workload", 2, 2, 1);
       end
       "tilt5": begin
         watchdog_ns = 200000;
-        stream_case("tilt5", 2, 1);
+        stream_case("tilt5", 2, 1, 1);
       end
       "ramp", "zoom_out", "gaze_edge": begin
         watchdog_ns = 200000;
@@ -1358,7 +1374,7 @@ module fpb_tb;
         watchdog_ns = 200000;
         u_dram.read_interleave = 1;
         u_dram.read_batch_cycles = 192;
-        stream_case("tilt5", 1, 1);
+        stream_case("column1024", 2, 1);
       end
       "backpressure": begin
         watchdog_ns = 300000;
