@@ -935,6 +935,8 @@ module fpb_tb;
 
     // rendering stops at the end of the frame in which it is disabled
     wait_mid_frame(display_frames - 1, display_frames - 1, 32);
+    u_apb.check(STATUS, REND_ACTIVE | (u_cam0.done() || u_cam1.done() ? 32'h0 : CAM_ACTIVE),
+                MAIN_RESET | REND_ACTIVE | MESH_READY | (u_cam0.done() || u_cam1.done() ? 32'h0 : CAM_ACTIVE));
     write_ctrl(CAM0_EN | CAM1_EN);
     wait_frames(display_frames, display_frames);
     wait_writes();
@@ -1129,10 +1131,39 @@ module fpb_tb;
     wait_rendering_idle();
   endtask
 
+  // APB error responses and register behaviour that no stream shows
+  task automatic check_register_map();
+    logic [31:0] data;
+    phase = "register map";
+    u_apb.read(12'h028, data, 1'b1);
+    if (data !== 32'h0) begin
+      report($sformatf("unmapped register 028 reads %h", data));
+    end
+    u_apb.write(12'h054, 32'hffff_ffff, 1'b1);
+    u_apb.read(12'h012, data, 1'b1);
+    u_apb.write(12'h021, 32'h0123_4567, 1'b1);
+    u_apb.check(RADIUS, {4'h0, 12'(params[P_RADIUS1]), 4'h0, 12'(params[P_RADIUS0])});
+    u_apb.write(ID, 32'h0);
+    u_apb.check(ID, ID_VALUE);
+    u_apb.write(BUF_ACTIVE, 32'hff);
+    u_apb.check(BUF_ACTIVE, 32'h0);
+    u_apb.write(BUF_SEL, 32'hff);
+    u_apb.check(BUF_SEL, 32'haa);
+    u_apb.write(BUF_SEL, buf_sel_value);
+
+    // the word field of MESH_ADDR wraps and leaves the eye bit alone
+    u_apb.write(MESH_ADDR, 32'h1ff);
+    for (int k = 0; k < 4; k++) begin
+      u_apb.write(MESH_DATA0 + 12'(4 * k), 32'h0);
+    end
+    u_apb.check(MESH_ADDR, 32'h100);
+    u_apb.check(MESH_DATA0 + 12'hc, 32'h0);
+  endtask
+
   // error responses from the DRAM
   task automatic test_axi_err();
-    logic [31:0] err;
     start_case("small", 1, 0);
+    check_register_map();
     expect_display_frames(2);
     u_dram.read_error_percent = 8;
     u_dram.write_error_count = 1;
