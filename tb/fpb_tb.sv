@@ -504,11 +504,6 @@ module fpb_tb;
     return total;
   endfunction
 
-  // register access
-  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
-    u_apb.read(address, data);
-  endtask
-
   task automatic poll_status(input logic [31:0] mask, input logic [31:0] value, input int limit,
                              input string what);
     logic [31:0] status;
@@ -638,7 +633,6 @@ module fpb_tb;
   endtask
 
   task automatic power_on();
-    logic [31:0] status;
     phase = "power-on reset";
     rst_n = 1'b0;
     presetn = 1'b0;
