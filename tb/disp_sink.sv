@@ -17,6 +17,7 @@ module disp_sink (
   int width = 256;
   int height = 4;
   int ready_percent = 100;
+  bit stall = 0;
 
   // expected frames from the queue, then the default
   logic [31:0] pixels [int];
@@ -163,7 +164,7 @@ module disp_sink (
       held_last = tlast;
       held_user = tuser;
     end
-    tready <= $urandom_range(99) < ready_percent;
+    tready <= !stall && $urandom_range(99) < ready_percent;
   end
 
 endmodule

@@ -945,6 +945,25 @@ module fpb_tb;
     print_figures(figures);
   endtask
 
+  // display 0 held off for a while, which must stall eye 0 alone
+  task automatic stall_display0(input int cycles);
+    longint beats1;
+    longint pixels;
+    while (u_disp0.frame_beats() < 32) begin
+      @(posedge clk);
+    end
+    beats1 = u_disp1.beats;
+    pixels = u_cam0.accepted + u_cam1.accepted;
+    u_disp0.stall = 1;
+    repeat (cycles) @(posedge clk);
+    u_disp0.stall = 0;
+    $display("%t display 0 held off for %0d cycles: display 1 took %0d beats, the cameras %0d pixels", $time, cycles,
+             u_disp1.beats - beats1, u_cam0.accepted + u_cam1.accepted - pixels);
+    if (u_disp1.beats - beats1 < longint'(cycles / 8) || u_cam0.accepted + u_cam1.accepted - pixels < cycles / 2) begin
+      report("a stall of display 0 held up display 1 or the cameras");
+    end
+  endtask
+
   // reset of clk alone in mid-frame with reads outstanding
   task automatic test_reset_clk();
     logic [127:0] garbage;
@@ -1411,7 +1430,10 @@ module fpb_tb;
         u_disp1.ready_percent = 70;
         u_cam0.gap_percent = 30;
         u_cam1.gap_percent = 20;
-        stream_case("column1024", 1, 1);
+        fork
+          stream_case("column1024", 1, 1);
+          stall_display0(600);
+        join
       end
       "reset_clk": begin
         watchdog_ns = 200000;
