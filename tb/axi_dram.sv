@@ -76,6 +76,7 @@ module axi_dram (
   int write_ready_percent = 100;
   int read_gap_percent = 0;
   int read_error_percent = 0;
+  logic [3:0] read_error_slices = 4'hf;
   int write_error_count = 0;
   int read_batch_cycles = 0;
   bit read_interleave = 0;
@@ -103,7 +104,7 @@ module axi_dram (
   longint read_beats = 0;
   longint write_beat_count = 0;
   longint read_error_beats = 0;
-  longint read_error_eye [2] = '{0, 0};
+  longint read_error_slice [4] = '{0, 0, 0, 0};
   longint last_write_cycle = 0;
   longint write_error_responses = 0;
   longint read_burst_count = 0;
@@ -331,10 +332,10 @@ module axi_dram (
           rid <= read_bursts[pick].id;
           rdata <= memory.exists(key) ? memory[key] : {8{32'hdead_beef}};
           rlast <= read_bursts[pick].beat == read_bursts[pick].length;
-          if ($urandom_range(99) < read_error_percent) begin
+          if ($urandom_range(99) < read_error_percent && read_error_slices[read_bursts[pick].id[3:2]]) begin
             rresp <= RESP_SLVERR;
             read_error_beats++;
-            read_error_eye[read_bursts[pick].id[3]]++;
+            read_error_slice[read_bursts[pick].id[3:2]]++;
           end
           else begin
             rresp <= RESP_OKAY;

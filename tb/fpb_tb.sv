@@ -533,12 +533,19 @@ module fpb_tb;
     return {4'h0, 12'(params[frame_base + P_GAZE + 2 * eye + 1]), 4'h0, 12'(params[frame_base + P_GAZE + 2 * eye])};
   endfunction
 
+  // a run may give each eye the other eye's mesh, gaze, source and expected image
+  bit swap_eyes = 0;
+
+  function automatic int case_eye(input int eye);
+    return swap_eyes ? 1 - eye : eye;
+  endfunction
+
   // registers of a case
   task automatic write_case_registers();
     u_apb.write(CAM_SIZE, size_word(params[P_CAM_WIDTH], params[P_CAM_HEIGHT]));
     u_apb.write(DISP_SIZE, size_word(params[P_DISP_WIDTH], params[P_DISP_HEIGHT]));
-    u_apb.write(GAZE0, gaze_word(0, 0));
-    u_apb.write(GAZE1, gaze_word(0, 1));
+    u_apb.write(GAZE0, gaze_word(0, case_eye(0)));
+    u_apb.write(GAZE1, gaze_word(0, case_eye(1)));
     u_apb.write(RADIUS, {4'h0, 12'(params[P_RADIUS1]), 4'h0, 12'(params[P_RADIUS0])});
     u_apb.write(SCALE, {16'(params[P_SCALE1]), 16'(params[P_SCALE0])});
     for (int eye = 0; eye < 2; eye++) begin
@@ -553,8 +560,8 @@ module fpb_tb;
     u_apb.check(CTRL, ctrl_value);
     u_apb.check(CAM_SIZE, size_word(params[P_CAM_WIDTH], params[P_CAM_HEIGHT]));
     u_apb.check(DISP_SIZE, size_word(params[P_DISP_WIDTH], params[P_DISP_HEIGHT]));
-    u_apb.check(GAZE0, gaze_word(0, 0));
-    u_apb.check(GAZE1, gaze_word(0, 1));
+    u_apb.check(GAZE0, gaze_word(0, case_eye(0)));
+    u_apb.check(GAZE1, gaze_word(0, case_eye(1)));
     u_apb.check(RADIUS, {4'h0, 12'(params[P_RADIUS1]), 4'h0, 12'(params[P_RADIUS0])});
     u_apb.check(SCALE, {16'(params[P_SCALE1]), 16'(params[P_SCALE0])});
     for (int eye = 0; eye < 2; eye++) begin
@@ -686,8 +693,8 @@ module fpb_tb;
     u_apb.check(CTRL, 32'h0);
     u_apb.check(STATUS, MESH_READY, MESH_READY | MAIN_RESET | CAM_ACTIVE | REND_ACTIVE);
     write_case_registers();
-    program_mesh(0, 0);
-    program_mesh(1, 1);
+    program_mesh(0, case_eye(0));
+    program_mesh(1, case_eye(1));
 
     u_cam0.width = params[P_CAM_WIDTH];
     u_cam0.height = params[P_CAM_HEIGHT];
@@ -702,10 +709,10 @@ module fpb_tb;
     u_disp0.height = params[P_DISP_HEIGHT];
     u_disp1.width = params[P_DISP_WIDTH];
     u_disp1.height = params[P_DISP_HEIGHT];
-    u_disp0.load(case_file("disp0.hex"), 0);
-    u_disp1.load(case_file("disp1.hex"), 0);
-    load_pyramid(0, read_buffer, "src0");
-    load_pyramid(1, read_buffer, "src1");
+    u_disp0.load(case_file($sformatf("disp%0d.hex", case_eye(0))), 0);
+    u_disp1.load(case_file($sformatf("disp%0d.hex", case_eye(1))), 0);
+    load_pyramid(0, read_buffer, $sformatf("src%0d", case_eye(0)));
+    load_pyramid(1, read_buffer, $sformatf("src%0d", case_eye(1)));
   endtask
 
   // heavy steps run in one process, so that the simulator keeps one copy of their code
@@ -1173,33 +1180,28 @@ module fpb_tb;
     u_apb.check(MESH_DATA0 + 12'hc, 32'h0);
   endtask
 
-  // error responses from the DRAM
+  // error responses from the DRAM, first to slices 0 and 3 and then to slices 1 and 2, so each slice sets its
+  // eye's flag alone
   task automatic test_axi_err();
     start_case("small", 1, 0);
     check_register_map();
-    expect_display_frames(2);
-    u_dram.read_error_percent = 8;
-    u_dram.write_error_count = 1;
 
-    phase = "streaming with error responses";
+    phase = "frame with error responses to slices 0 and 3";
+    expect_display_frames(1);
+    u_dram.read_error_percent = 15;
+    u_dram.read_error_slices = 4'b1001;
+    u_dram.write_error_count = 1;
     write_ctrl(CAM0_EN | CAM1_EN | REND0_EN | REND1_EN);
     wait_config();
     u_cam0.send(1);
     u_cam1.send(1);
-    wait_mid_frame(1, 1, 16);
+    wait_mid_frame(0, 0, 16);
     write_ctrl(CAM0_EN | CAM1_EN);
-    wait_frames(2, 2);
+    wait_frames(1, 1);
     wait_writes();
     wait_rendering_idle();
-
-    phase = "error flags";
     check_pyramid(0, 1);
     check_pyramid(1, 1);
-    $display("read beats with SLVERR: %0d for eye 0, %0d for eye 1", u_dram.read_error_eye[0],
-             u_dram.read_error_eye[1]);
-    if (u_dram.read_error_eye[0] == 0 || u_dram.read_error_eye[1] == 0 || u_dram.write_error_responses != 1) begin
-      report("the DRAM did not answer both eyes and one write with SLVERR");
-    end
     u_apb.check(ERR, 32'h1c);
     u_apb.write(ERR, 32'h0);
     u_apb.check(ERR, 32'h1c);
@@ -1207,6 +1209,26 @@ module fpb_tb;
     u_apb.check(ERR, 32'h18);
     u_apb.write(ERR, 32'h7f);
     u_apb.check(ERR, 32'h0);
+
+    phase = "frame with error responses to slices 1 and 2";
+    expect_display_frames(1);
+    u_dram.read_error_slices = 4'b0110;
+    write_ctrl(REND0_EN | REND1_EN);
+    wait_config();
+    wait_mid_frame(1, 1, 16);
+    write_ctrl(32'h0);
+    wait_frames(2, 2);
+    wait_rendering_idle();
+    u_apb.check(ERR, 32'h0c);
+    u_apb.write(ERR, 32'h0c);
+    u_apb.check(ERR, 32'h0);
+
+    $display("read beats with SLVERR for slices 0 to 3: %0d %0d %0d %0d", u_dram.read_error_slice[0],
+             u_dram.read_error_slice[1], u_dram.read_error_slice[2], u_dram.read_error_slice[3]);
+    if (u_dram.read_error_slice[0] == 0 || u_dram.read_error_slice[1] == 0 || u_dram.read_error_slice[2] == 0 ||
+        u_dram.read_error_slice[3] == 0 || u_dram.write_error_responses != 1) begin
+      report("the DRAM did not answer every slice and one write with SLVERR");
+    end
   endtask
 
   // a mesh commit while the eye renders, the update procedure, and a switch of buffer and gaze
@@ -1410,8 +1432,13 @@ module fpb_tb;
         watchdog_ns = 200000;
         stream_case("tilt5", 2, 1, 1);
       end
-      "ramp", "zoom_out", "gaze_edge": begin
+      "ramp", "gaze_edge": begin
         watchdog_ns = 200000;
+        stream_case(test_name, 1, 1);
+      end
+      "zoom_out": begin
+        watchdog_ns = 200000;
+        swap_eyes = 1;
         stream_case(test_name, 1, 1);
       end
       "bursts": begin
