@@ -92,7 +92,8 @@ module apb_master (
     error = read_error;
   endtask
 
-  // inputs change 1 ns after the edge, so the slave never sees them change on its own edge
+  // Inputs change 1 ns after the edge, so the slave never sees them change on its own edge. Write strobes are
+  // random, since every write must update the whole register.
   initial begin
     request_t request;
     int waited;
@@ -106,7 +107,7 @@ module apb_master (
       pwrite = request.write;
       paddr = request.address;
       pwdata = request.data;
-      pstrb = request.write ? 4'hf : 4'h0;
+      pstrb = request.write ? 4'($urandom_range(15)) : 4'h0;
       @(posedge pclk);
       #1ns;
       penable = 1'b1;

@@ -45,6 +45,7 @@ module axi_dram (
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
   localparam int MAX_WRITE_BURSTS = 8;
   localparam logic [39:0] LEVEL_OFFSET [3] = '{40'h0, 40'h100_0000, 40'h140_0000};
   localparam int LEVEL_PITCH [3] = '{8192, 4096, 2048};
@@ -333,7 +334,7 @@ module axi_dram (
           rdata <= memory.exists(key) ? memory[key] : {8{32'hdead_beef}};
           rlast <= read_bursts[pick].beat == read_bursts[pick].length;
           if ($urandom_range(99) < read_error_percent && read_error_slices[read_bursts[pick].id[3:2]]) begin
-            rresp <= RESP_SLVERR;
+            rresp <= $urandom_range(1) ? RESP_DECERR : RESP_SLVERR;
             read_error_beats++;
             read_error_slice[read_bursts[pick].id[3:2]]++;
           end
@@ -422,7 +423,7 @@ module axi_dram (
           response.id = write_bursts[0].id;
           response.due = cycle + longint'(write_latency);
           if (write_error_count > 0) begin
-            response.response = RESP_SLVERR;
+            response.response = $urandom_range(1) ? RESP_DECERR : RESP_SLVERR;
             write_error_count--;
             write_error_responses++;
           end

@@ -32,6 +32,11 @@ module cam_source (
   bit busy = 0;
   int index = 0;
 
+  // lines that complete a level-1 line take at most four beats in any five cycles
+  bit throttle_check = 0;
+  int recent_lines [5] = '{-1, -1, -1, -1, -1};
+  int error_count = 0;
+
   longint accepted = 0;
   longint first_accept = -1;
   longint last_accept = -1;
@@ -71,10 +76,25 @@ module cam_source (
     tuser = 1'b0;
   end
 
+  function automatic bit throttled(input int line);
+    return line >= 0 && ((line >= 2 && line % 2 == 0) || line == height - 1);
+  endfunction
+
   always @(posedge clk) begin
     logic [31:0] data;
     logic last;
     logic user;
+    for (int k = 4; k > 0; k--) begin
+      recent_lines[k] = recent_lines[k - 1];
+    end
+    recent_lines[0] = tvalid && tready ? index / width : -1;
+    if (throttle_check && throttled(recent_lines[0]) && throttled(recent_lines[1]) && throttled(recent_lines[2]) &&
+        throttled(recent_lines[3]) && throttled(recent_lines[4])) begin
+      error_count++;
+      if (error_count <= 20) begin
+        $display("%t ERROR %m: five beats of line %0d taken in five cycles", $time, recent_lines[0]);
+      end
+    end
     if (tvalid && tready) begin
       accepted++;
       if (first_accept < 0) begin

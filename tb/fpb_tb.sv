@@ -282,7 +282,8 @@ module fpb_tb;
   endfunction
 
   function automatic int total_errors();
-    return error_count + u_apb.error_count + u_dram.error_count + u_disp0.error_count + u_disp1.error_count;
+    return error_count + u_apb.error_count + u_dram.error_count + u_disp0.error_count + u_disp1.error_count +
+           u_cam0.error_count + u_cam1.error_count;
   endfunction
 
   // ports stay quiet while their domain is in reset
@@ -925,6 +926,8 @@ module fpb_tb;
                              input bit figures = 0);
     start_case(name, 1, 0);
     expect_display_frames(display_frames);
+    u_cam0.throttle_check = 1;
+    u_cam1.throttle_check = 1;
 
     phase = "streaming";
     write_ctrl(CAM0_EN | CAM1_EN | REND0_EN | REND1_EN);
@@ -1273,6 +1276,7 @@ module fpb_tb;
     wait_beat(0, 1, 256, 2048);
     buf_sel_value = buf_sel_word(2, 1, 2, 0);
     u_dram.read_allowed[0][1] = 1'b1;
+    u_apb.write(GAZE0, gaze_word(0, 1));
     u_apb.write(GAZE0, gaze_word(16, 0));
     u_apb.write(BUF_SEL, buf_sel_value);
     wait_config();
