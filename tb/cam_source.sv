@@ -80,7 +80,7 @@ module cam_source (
     return line >= 0 && ((line >= 2 && line % 2 == 0) || line == height - 1);
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : intake
     logic [31:0] data;
     logic last;
     logic user;
