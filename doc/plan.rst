@@ -73,7 +73,7 @@ number from the tie-off input ``slice_id``, so one netlist and one layout serve 
      - footprints of chunks at each level, row-run requests, fill writes into the window SRAMs
    * - ``sampler``
      - slice
-     - 2 x 2 neighbourhood reads and bilinear filters for levels 0, 1 and 2
+     - 2 x 2 neighbourhood reads and bilinear filters, one path for level 0 and one shared by levels 1 and 2
    * - ``gaze_weight``
      - slice
      - radial blend weights, stepped incrementally
@@ -195,7 +195,10 @@ Windows and fetch
 neighbourhoods of every sample of the chunk at each level, recording for each source row the first and last column
 group needed. Each row's run of groups is requested as one or more runs of up to 16 beats (a level-0 run ends at
 group 128). The runs of a chunk are written into the chunk's slot in the window SRAMs, row after row, and the slot's
-row table gives, for each source row, its first group and the slot address of that group.
+row table gives, for each source row, its first group and the slot address of that group. Level 0 has a walker of its
+own. Levels 1 and 2 share one walker and one run-ahead stepper, which take each chunk at level 2 and then at level 1,
+since together they need only 98 samples in the 128 cycles of a chunk. Each level keeps its own slots, row tables and
+request queue.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +229,10 @@ is set. Meshes that magnify and tilt rows by at most 5 degrees never come near t
 
 Fill writes have priority over sampler reads. The sampler keeps the last word read from each window SRAM for each of
 the two rows of its neighbourhood, and reads again only when the neighbourhood leaves that word. When a read that it
-needs meets a fill write, the sampler waits one cycle.
+needs meets a fill write, the sampler waits until the SRAM is free, which during a burst of fill beats can be the length
+of the burst. Levels 1 and 2 share one read path and one filter, and take turns sample by sample. Together they need
+0.75 samples per output pixel, and a sample is taken only with a place already reserved in its own output queue, so a
+stall of one stream never blocks the other.
 
 Schedule
 ~~~~~~~~
