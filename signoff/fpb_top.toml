@@ -24,3 +24,10 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram7_2048x39"
+
+# scan is stitched in the layout; the RTL declares the ports with the outputs tied low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
