@@ -1395,9 +1395,10 @@ module fpb_tb;
     u_dram.clear_written();
     u_cam0.send(0, 0, EXTRA_USER, 70);
     u_cam0.send(1);
+    u_cam1.send(0, 0, EARLY_LAST, 0);
     u_cam1.send(1);
     wait_writes();
-    u_apb.check(ERR, 32'h1);
+    u_apb.check(ERR, 32'h3);
     check_pyramid(0, 1);
     check_pyramid(1, 1);
   endtask
