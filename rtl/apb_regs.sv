@@ -136,7 +136,7 @@ module apb_regs (
     end
   end
 
-  transfer_held: assert property (@(posedge pclk) disable iff (!rst_n)
+  transfer_held: assert property (@(posedge pclk) disable iff (rst_n !== 1'b1)
     access |-> $stable(apb_pwrite) && $stable(apb_paddr) && (!apb_pwrite || $stable(apb_pwdata)));
 
   // address decode

@@ -311,6 +311,14 @@ module axi_wr (
       for (int k = 0; k < 8; k++) begin
         m_axi_wdata[32*k +: 32] <= {2'b00, beat_data[30*k +: 30]};
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_wlast <= 1'b0;
+    end
+    else if (load) begin
       m_axi_wlast <= order_pop;
     end
   end

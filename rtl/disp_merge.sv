@@ -72,8 +72,9 @@ module disp_merge (
   // display beat straight from the queue heads, left slice in the low half
   assign tvalid = count[0] != 3'd0 && count[1] != 3'd0;
   assign tdata = {right[read_pointer], left[read_pointer][31:0]};
-  assign tlast = left[read_pointer][32];
-  assign tuser = left[read_pointer][33];
+  // the queue words have no reset, so the beat's flags are qualified by tvalid to stay known after reset
+  assign tlast = tvalid && left[read_pointer][32];
+  assign tuser = tvalid && left[read_pointer][33];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -396,7 +396,7 @@ module slice_src
   // fill beats written on arrival
   // fill_ has no ready, so every beat of this slice must reach its window SRAMs in the next cycle: two banks of its
   // row parity for level 0, both coarse windows for levels 1 and 2.
-  fill_written: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_written: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fill_valid && fill_tag[3:2] == slice_id && fill_tag[1:0] != 2'd3
     |=> ($past(fill_tag[1:0]) == 2'd0 ? $countones(win_write[3:0]) == 2 : win_write[5:4] == 2'b11));
 
