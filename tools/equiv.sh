@@ -29,7 +29,7 @@ cp -r "$stages" "$work/rtl/in/stages"
 
 # netlist copies with scan_out as an inner wire
 without_scan_out() {
-  python3 - "$1" "$2" <<'PY'
+  "${PYTHON:-/usr/bin/python3}" - "$1" "$2" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 start = text.index('module ')
