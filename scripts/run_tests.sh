@@ -39,6 +39,7 @@ step top_function signoff_only signoff/fpb_top.toml lock,design,bench,mutants "$
 step slice_function signoff_only signoff/fpb_slice.toml lock,design,bench,mutants "$log_dir/slice_function" \
   "$function_cores" &
 
+step xcheck env XCHECK_DIR="$log_dir/xcheck" scripts/xcheck.sh &
 step slice_flow make --no-print-directory ci-flow THREADS="$threads"
 step slice_early make --no-print-directory early-slice THREADS="$threads"
 step top_early make --no-print-directory early-top THREADS="$threads"
@@ -46,7 +47,7 @@ wait
 
 passed=0
 failed=0
-for name in tools model cases lock top_function slice_function slice_flow slice_early top_early; do
+for name in tools model cases lock top_function slice_function xcheck slice_flow slice_early top_early; do
   verdict=FAIL
   seconds=0
   if [ -f "$log_dir/$name.status" ]; then

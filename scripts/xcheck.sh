@@ -8,7 +8,7 @@ work=${XCHECK_DIR:-build/xcheck}
 seed=${SEED:-1}
 mkdir -p "$work"
 
-python3 - "$work/files.f" <<'PYTHON'
+"${PYTHON:-/usr/bin/python3}" - "$work/files.f" <<'PYTHON'
 import json
 import sys
 from pathlib import Path
