@@ -1226,6 +1226,20 @@ module fpb_tb;
     u_apb.write(ERR, 32'h0c);
     u_apb.check(ERR, 32'h0);
 
+    // a slice must take an error only from its own beats, so errors of eye 1 alone leave eye 0's flag clear
+    phase = "frame with error responses to eye 1 only";
+    expect_display_frames(1);
+    u_dram.read_error_slices = 4'b1100;
+    write_ctrl(REND0_EN | REND1_EN);
+    wait_config();
+    wait_mid_frame(2, 2, 16);
+    write_ctrl(32'h0);
+    wait_frames(3, 3);
+    wait_rendering_idle();
+    u_apb.check(ERR, 32'h08);
+    u_apb.write(ERR, 32'h08);
+    u_apb.check(ERR, 32'h0);
+
     $display("read beats with SLVERR for slices 0 to 3: %0d %0d %0d %0d", u_dram.read_error_slice[0],
              u_dram.read_error_slice[1], u_dram.read_error_slice[2], u_dram.read_error_slice[3]);
     if (u_dram.read_error_slice[0] == 0 || u_dram.read_error_slice[1] == 0 || u_dram.read_error_slice[2] == 0 ||
