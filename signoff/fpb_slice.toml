@@ -44,3 +44,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["pix_data[30]", "pix_data[31]"]
+reason = "a pixel is {2'b00, R, G, B}, so its two top bits are 0 by the format"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_disp_width[0]"]
+reason = "the slice works on half the display width, which is a multiple of 256, so bit 0 of the width is never read"
