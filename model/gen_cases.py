@@ -254,9 +254,9 @@ def workload_cases():
         mappings=(lens_mapping(512, 16, (64.0, 16.0), 0.2232, 0.875, barrel=0.05, tilt=1.0),
                   lens_mapping(512, 16, (64.0, 16.0), 0.2232, 0.875, barrel=0.05, tilt=-1.0)),
         frames=[Frame(gaze=((256, 8), (511, 0)), source_seeds=(501, 502))],
-        radius0=12,
+        radius0=6,
         radius1=40,
-        inner0=4,
+        inner0=1,
         inner1=12,
         cam_seed=51,
     ))
