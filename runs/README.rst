@@ -130,3 +130,23 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - -
      - -
      - ``r11_top_close.rst``
+   * - r12
+     - both
+     - ``c36e41d``
+     - landing test: bench and mutants of both levels
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r12_function.rst``
+   * - r13
+     - slice
+     - ``a4e7dfa``
+     - full sign-off run on the routed slice of r10
+     - sign-off: slack, clocks, electrical pass
+     - sign-off: pass
+     - -
+     - see record
+     - -
+     - ``r13_slice_signoff.rst``
