@@ -27,6 +27,10 @@ layout_tree_options = -max_skew $(1) -latency_as_skew
 # $(call equivalence,TOP,SYNTH_NETLIST,STAGES,LAYOUT_NETLIST,WORK,SOURCES,LIBERTY)
 equivalence = EQUIV_LIBERTY='$(7)' EQUIV_THREADS=$(THREADS) $(TOOLS_DIR)/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6)
 
+# a netlist in four states, with the cells' timing paths and checks off:
+# $(call simulate_netlist,FILELIST,TOP,SEED,THREADS)
+simulate_netlist = $(TOOLS_DIR)/simulate.sh $(1) $(2) $(3) -nospecify --threads $(4)
+
 # every tool of the flow is on the path
 .PHONY: tools-check
 tools-check:
