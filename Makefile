@@ -190,6 +190,7 @@ ci-flow:
 
 include flow/slice_back.mk
 include flow/top.mk
+include flow/scan.mk
 
 .PHONY: test cases check-cases early-top
 
