@@ -1,12 +1,26 @@
 .PHONY: abstract-slice place-top image-top check-top timing-top
 
-# abstract of the placed slice: LEF, and Liberty written in one session per corner
+# The top is built on the routed slice's views. CI, which places the slice only, checks the top's constraints on an
+# abstract of the placed slice, written here in one session a corner.
 TOP_ABSTRACT := $(BUILD)/fpb_top/abstract
-SLICE_ABSTRACT_SOURCE ?= $(SLICE_RESULTS)/3_place.odb
-SLICE_VIEWS := $(TOP_ABSTRACT)/fpb_slice.lef $(TOP_ABSTRACT)/fpb_slice_slow.lib $(TOP_ABSTRACT)/fpb_slice_fast.lib \
-  $(TOP_ABSTRACT)/fpb_slice_typical.lib
+SLICE_VIEW_SOURCE ?= routed
+SLICE_VIEW_FILES := fpb_slice.lef fpb_slice_slow.lib fpb_slice_fast.lib fpb_slice_typical.lib
+SLICE_VIEWS := $(addprefix $(TOP_ABSTRACT)/,$(SLICE_VIEW_FILES))
 
 abstract-slice: $(SLICE_VIEWS)
+
+ifeq ($(SLICE_VIEW_SOURCE),routed)
+
+$(TOP_ABSTRACT)/inputs.sha256: $(addprefix $(SLICE_VIEWS_DIR)/,$(SLICE_VIEW_FILES) fpb_slice.gds) FORCE
+	$(call content_stamp,$@,$(filter-out FORCE,$^))
+
+$(SLICE_VIEWS) $(TOP_ABSTRACT)/fpb_slice.gds &: $(TOP_ABSTRACT)/inputs.sha256
+	mkdir -p $(TOP_ABSTRACT)
+	cp $(addprefix $(SLICE_VIEWS_DIR)/,$(SLICE_VIEW_FILES) fpb_slice.gds) $(TOP_ABSTRACT)/
+
+else
+
+SLICE_ABSTRACT_SOURCE := $(SLICE_RESULTS)/3_place.odb
 
 # The views are made again when the content of the slice's database, its constraints or the script changes.
 $(TOP_ABSTRACT)/inputs.sha256: $(SLICE_ABSTRACT_SOURCE) $(SLICE_SDC) flow/fpb_top/abstract.tcl FORCE
@@ -29,6 +43,8 @@ $(TOP_ABSTRACT)/fpb_slice_fast.lib: $(TOP_ABSTRACT)/fpb_slice.odb $(FAST_SRAM_LI
 $(TOP_ABSTRACT)/fpb_slice_typical.lib: $(TOP_ABSTRACT)/fpb_slice.odb
 	LIBS='$(SLICE_TYPICAL_LIBS)' ODB=$< SDC=$(SLICE_SDC) CORNER=typical LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(layout) flow/fpb_top/abstract.tcl > $(TOP_ABSTRACT)/typical.log
+
+endif
 
 # fast-corner copies of the SRAM views
 TOP_MACRO_LIBS := $(BUILD)/fpb_top/lib

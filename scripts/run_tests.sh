@@ -34,15 +34,15 @@ step lock signoff lock
 
 # the bench and mutant checks of both levels run beside the layout flow
 function_cores=$(( (threads + 1) / 2 ))
-step top_function signoff_only signoff/fpb_top.toml lock,design,bench,mutants "$log_dir/top_function" \
+step top_function signoff_only signoff/fpb_top.toml lock,design,bench,mutants,coverage "$log_dir/top_function" \
   "$function_cores" &
-step slice_function signoff_only signoff/fpb_slice.toml lock,design,bench,mutants "$log_dir/slice_function" \
+step slice_function signoff_only signoff/fpb_slice.toml lock,design,bench,mutants,coverage "$log_dir/slice_function" \
   "$function_cores" &
 
 step xcheck env XCHECK_DIR="$log_dir/xcheck" scripts/xcheck.sh &
 step slice_flow make --no-print-directory ci-flow THREADS="$threads"
 step slice_early make --no-print-directory early-slice THREADS="$threads"
-step top_early make --no-print-directory early-top THREADS="$threads"
+step top_early make --no-print-directory early-top THREADS="$threads" SLICE_VIEW_SOURCE=placed
 wait
 
 passed=0

@@ -15,25 +15,43 @@ set core [$block getCoreArea]
 set fence_width [expr {4 * $dbu}]
 set fence_height [expr {4 * $dbu}]
 
+# The tail leaves its place for the south strip, so its functional wires grow by about the distance it moves. It is
+# the free flop of the domain whose setup slack, less 1 ps for every micron of that move, is the largest.
+set free {}
+foreach item $chains {
+  foreach inst [lindex $item 1] {
+    if {[may_end $inst] && [$inst getGroup] eq "NULL"} {
+      lappend free [list $inst [lindex $item 0] [worst_slack $inst] {*}[$inst getLocation]]
+    }
+  }
+}
+
 set tails {}
+set taken [dict create]
 set index 0
 foreach item $chains {
   lassign $item domain chain segment
   if {$segment ne ""} {
+    lassign $segment slice i
+    set x [lindex [centre [[$slice findITerm "scan_out\[$i\]"] getBBox]] 0]
     set best ""
-    foreach inst $chain {
-      if {![may_end $inst] || [$inst getGroup] ne "NULL"} {
+    foreach candidate $free {
+      lassign $candidate inst flop_domain slack flop_x flop_y
+      if {$flop_domain ne $domain || [dict exists $taken $inst]} {
         continue
       }
-      if {$best eq "" || [worst_slack $inst] > [worst_slack $best]} {
+      set move [expr {(abs($flop_x - $x) + abs($flop_y - [$core yMin])) / double($dbu)}]
+      set score [expr {$slack - $move}]
+      if {$best eq "" || $score > $best_score} {
         set best $inst
+        set best_score $score
       }
     }
     if {$best eq ""} {
       utl::error FLW 126 "no flop may end chain $index"
     }
-    lassign $segment slice i
-    lappend tails [list [lindex [centre [[$slice findITerm "scan_out\[$i\]"] getBBox]] 0] $index $best]
+    dict set taken $best 1
+    lappend tails [list $x $index $best]
   }
   incr index
 }
@@ -46,12 +64,26 @@ foreach item [lsort -integer -index 0 $tails] {
   lassign [lindex $chains $index] domain chain segment
   lassign $segment slice i
 
+  # the chain that held the flop, and the member after it there
+  set owner $index
+  if {[lsearch -exact [lindex $chains $index 1] $inst] < 0} {
+    for {set owner 0} {[lsearch -exact [lindex $chains $owner 1] $inst] < 0} {incr owner} {}
+  }
+  lassign [lindex $chains $owner] owner_domain owner_chain owner_segment
   set input [[$inst findITerm SI] getNet]
   set output [[$inst findITerm QN] getNet]
-  set next [lindex [concat [lrange $chain [expr {[lsearch -exact $chain $inst] + 1}] end] $slice] 0]
-  set pin [expr {$next eq $slice ? [$slice findITerm "scan_in\[$i\]"] : [$next findITerm SI]}]
+  set after [lrange $owner_chain [expr {[lsearch -exact $owner_chain $inst] + 1}] end]
+  if {[llength $after]} {
+    set pin [[lindex $after 0] findITerm SI]
+  } elseif {$owner_segment ne ""} {
+    set pin [[lindex $owner_segment 0] findITerm "scan_in\[[lindex $owner_segment 1]\]"]
+  } else {
+    set pin [$block findBTerm "scan_out\[$owner\]"]
+  }
   $pin disconnect
   $pin connect $input
+  lset chains $owner 1 [lsearch -all -inline -not -exact $owner_chain $inst]
+  set chain [lindex $chains $index 1]
   [$inst findITerm SI] disconnect
   [$inst findITerm SI] connect [[$slice findITerm "scan_out\[$i\]"] getNet]
   set port [$block findBTerm "scan_out\[$index\]"]
@@ -66,7 +98,7 @@ foreach item [lsort -integer -index 0 $tails] {
   [odb::dbGroup_create $region scan_tail$index] addInst $inst
   $inst setLocation $x0 [$core yMin]
 
-  lset chains $index [list $domain [lsearch -all -inline -not -exact $chain $inst] $segment $inst]
+  lset chains $index [list $domain $chain $segment $inst]
   puts [format "scan: chain %d ends on %s at (%.1f, %.1f) um" $index [$inst getName] \
     [expr {$x0 / double($dbu)}] [expr {[$core yMin] / double($dbu)}]]
 }
