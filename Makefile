@@ -191,6 +191,7 @@ ci-flow:
 include flow/slice_back.mk
 include flow/top.mk
 include flow/scan.mk
+include flow/clock_checks.mk
 
 .PHONY: test cases check-cases early-top
 
