@@ -592,3 +592,24 @@ writer.
 The grid adds M7 straps of 0.544 um at a pitch of 10.8 um, which land on the slices' M6 supply pins, and M8 and M9
 straps of 1.6 um. Each rail's M9 straps are 50 um apart, and each rail is fed at points 50 um apart along them, with
 the rows of the two rails 25 um apart. The flow writes these points as ``power_sources.tsv`` beside the placed design.
+
+Flat timing and clock targets
+-----------------------------
+
+The assembly is timed flat. The top's final netlist and the slice's are linked as one design, and the router reads
+the top's extracted parasitics and the slice's once for each of the four instances, under the instance's name. Each
+corner (SS, TT and FF) and each mode runs in a session of its own with the top's constraints, whose port delays then
+count from the mean clock arrival of the whole assembly. A net that is driven, reaches a load and has no parasitics
+stops the run. The report gives the worst and total negative slack of setup and hold over all paths and over five
+groups, namely paths into the SRAM inputs, paths from the SRAM clock pins, paths through the slices' inputs, paths
+through their outputs, and the fill broadcast from the ``u_fill_pipe`` registers to the slices' fill registers.
+
+The clock targets are measured on the same assembly at all three corners in the functional mode. The arrival at a pin
+is taken midway between its early and late rising edge, derates included, from the ``clk`` port. The insertion delay
+is the latest arrival at any flop or SRAM clock pin, and the skew is the latest less the earliest over all of them,
+the slices' included, so that the early SRAM clocks count against it. A slice clock pin is hierarchical, so its
+arrival is taken at the nearest cell input on the slice's clock net. Hold buffers are the cells that the router's
+hold repair inserted, whose names begin with ``hold``, counted by Liberty area against all standard cells of the top
+and the four slices. SLVT cells are those whose master ends in ``_SL``. The ``pclk`` domain's insertion delay and
+skew are reported without a limit. The same arrivals give the sheet of insertion delays at every slice and SRAM clock
+pin.
