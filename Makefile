@@ -190,6 +190,7 @@ ci-flow:
 
 include flow/slice_back.mk
 include flow/top.mk
+include flow/top_back.mk
 include flow/scan.mk
 include flow/clock_checks.mk
 

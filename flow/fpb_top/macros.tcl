@@ -11,9 +11,12 @@ proc snap {value origin step} {
   expr {$origin + ($value - $origin) / $step * $step}
 }
 
+# Macros go in by place_macro, which moves each by less than a track pitch until its pins lie on the tracks of
+# their layers. Off the tracks the router finds no access to them.
 proc place {inst orient x y} {
-  $inst setOrient $orient
-  $inst setLocation $x $y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -orientation $orient
   $inst setPlacementStatus FIRM
 }
 

@@ -16,11 +16,13 @@ set fence_width [expr {4 * $dbu}]
 set fence_height [expr {4 * $dbu}]
 
 # The tail leaves its place for the south strip, so its functional wires grow by about the distance it moves. It is
-# the free flop of the domain whose setup slack, less 1 ps for every micron of that move, is the largest.
+# the free flop of the domain whose setup slack, less 1 ps for every micron of that move, is the largest. Flops
+# behind a clock gate are left out, since a tail far from the gate's other sinks would stretch the gate's tree.
 set free {}
 foreach item $chains {
+  set root [[$block findBTerm [lindex $item 0]] getNet]
   foreach inst [lindex $item 1] {
-    if {[may_end $inst] && [$inst getGroup] eq "NULL"} {
+    if {[may_end $inst] && [$inst getGroup] eq "NULL" && [[$inst findITerm CLK] getNet] eq $root} {
       lappend free [list $inst [lindex $item 0] [worst_slack $inst] {*}[$inst getLocation]]
     }
   }

@@ -1,0 +1,24 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# wire values, clock wires on M5
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/fpb_slice/parasitics.tcl
+
+# clock tree
+# The trunk and H-tree to the slices are placed by hand, and the tree builder makes the top's own trees below the hub
+# and on the APB clock, with LVT buffers.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(TOP_TREE_OPTIONS)
+export SRAM_CLOCK_LEAD_PS = 50
+export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
+
+# repair after the tree, against the port budgets that follow it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
+export TOP_FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# M8 and M9 carry the grid and have no resistance in the platform's values
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_rc.tcl
+
+# the routed slice's layout, merged into the GDS
+export ADDITIONAL_GDS = $(ABSTRACT_DIR)/fpb_slice.gds

@@ -1,0 +1,160 @@
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+estimate_parasitics -placement
+
+# The clock arrival at a pin is taken midway between its early and late rising edge.
+proc rise_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# the slice's own mean insertion delay at SS, from its clock report
+set channel [open $::env(SLICE_CLOCK_REPORT)]
+set text [read $channel]
+close $channel
+if {![regexp -line {^clock slow: .* mean ([0-9.]+) ps} $text -> ::slice_insertion]} {
+  utl::error FLW 141 "no slow insertion delay in $::env(SLICE_CLOCK_REPORT)"
+}
+
+# regions of the top's own sinks, as the trunk script drew them
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set boxes [lmap cell [get_cells -filter "ref_name == fpb_slice"] {[$block findInst [get_full_name $cell]] getBBox}]
+set ::quad_west [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+set ::quad_east [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+set ::quad_north [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+set ::quad_south [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+proc region {x y} {
+  if {$x < $::quad_west} {
+    return west
+  } elseif {$x > $::quad_east} {
+    return east
+  } elseif {$y > $::quad_north} {
+    return north
+  } elseif {$y < $::quad_south} {
+    return south
+  }
+  return spine
+}
+
+# Every fifth flop of a region serves for its mean. The flow sources this inside a procedure, and the procedures
+# share these.
+set ::groups [dict create]
+set count 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set cell [$pin instance]
+  if {[get_property $cell ref_name] in {fpb_slice fakeram_256x128 fakeram7_2048x39} || [incr count] % 5} {
+    continue
+  }
+  dict lappend ::groups [region {*}[[$block findInst [get_full_name $cell]] getLocation]] $pin
+}
+set ::slice_clocks [get_pins -of_objects [get_cells -filter "ref_name == fpb_slice"] -filter "name == clk"]
+
+proc group_means {} {
+  set means [dict create tree [expr {[mean [lmap pin $::slice_clocks {rise_arrival $pin slow}]] + $::slice_insertion}]]
+  dict for {region pins} $::groups {
+    set arrivals {}
+    foreach pin $pins {
+      set arrival [rise_arrival $pin slow]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    dict set means $region [mean $arrivals]
+  }
+  puts "clock balance: [join [lmap {name value} $means {format "%s %.1f ps" $name $value}] {, }]"
+  return $means
+}
+
+# Each region's sinks, and the slices' flops behind the H-tree, are brought to the latest of them at SS by delay
+# buffers behind the hub buffer of that group, so that the channel's load stays as it was. A buffer adds about
+# 18 ps there.
+set hubs [get_cells clk_hub_*]
+unset_dont_touch $hubs
+set steps 0
+for {set round 0} {$round < 3} {incr round} {
+  set means [group_means]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  dict for {name value} $means {
+    set count [expr {round(($target - $value) / 18.0)}]
+    for {set i 0} {$i < $count} {incr i} {
+      set hub [$block findInst clk_hub_$name]
+      lassign [$hub getLocation] x y
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [[$hub findITerm Y] getNet] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.08}]] \
+        -buffer_name clk_delay_$name -net_name clk_delay_$name
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  incr steps $added
+  estimate_parasitics -placement
+}
+set_dont_touch $hubs
+if {$steps > 0} {
+  set_dont_touch [get_cells clk_delay_*]
+}
+set means [group_means]
+puts "clock balance: $steps delay buffers"
+
+# The SRAM clock pins are clocked ahead of the registers of their region, so that hold into the SRAMs is met by
+# skew rather than by buffers. Each gets a buffer of its own at its pin, fed from the net of its tree, never above a
+# clock gate, that brings it closest to the lead.
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128 || ref_name == fakeram7_2048x39"] \
+    -filter "name == clk"] {
+  set name [get_full_name $pin]
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  set iterm [$inst findITerm clk]
+  set target [expr {[dict get $means [region {*}[$inst getLocation]]] - $::env(SRAM_CLOCK_LEAD_PS)}]
+  set leaf [rise_arrival $pin slow]
+  set candidates [list [$iterm getNet]]
+  while {1} {
+    set driver [[lindex $candidates end] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend candidates [[[$driver getInst] findITerm A] getNet]
+  }
+  set box [$iterm getBBox]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name] \
+    -location [list [expr {[$box xMin] / double($dbu) - 2}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name clk_sram -net_name clk_sram]
+  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+  set best ""
+  foreach net $candidates {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [rise_arrival $pin slow]
+    if {$best eq "" || abs($arrival - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($arrival - $target)}]
+    }
+  }
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  puts [format "clock balance: %s from %.1f to %.1f ps on %s, region at %.1f ps" $name $leaf [rise_arrival $pin slow] \
+    [$best getName] [expr {$target + $::env(SRAM_CLOCK_LEAD_PS)}]]
+}
+set_dont_touch [get_cells clk_sram*]
+
+# repair after the tree
+repair_timing_helper
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
