@@ -37,3 +37,6 @@ tools-check:
 	@for tool in $(SYNTH_EXE) $(LAYOUT_EXE) $(EQUIV_EXE) $(SIM_EXE); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# the router's own repair on the routed design, as a hook after detailed routing
+ROUTED_REPAIR_HOOK = $(abspath $(TOOLS_DIR)/routed_repair.tcl)
