@@ -12,6 +12,7 @@ SLICE_CLOCK_REPORT := $(SLICE_FINAL)/report.txt
 # tree also follows the slice's insertion delay, to which it balances the top's own sinks.
 TOP_BACK_INPUTS_4_1_cts := $(TOP_BACK_CONFIG) flow/fpb_slice/parasitics.tcl flow/fpb_top/clock_trunk.tcl \
   flow/fpb_top/cts_post.tcl $(SLICE_CLOCK_REPORT)
+TOP_BACK_INPUTS_5_2_route := $(ROUTED_REPAIR_HOOK) $(TOP_BACK_CONFIG)
 TOP_BACK_INPUTS_6_1_merge := flow/fpb_top/final_rc.tcl
 TOP_BACK_STAGES := $(patsubst TOP_BACK_INPUTS_%,%,$(filter TOP_BACK_INPUTS_%,$(.VARIABLES)))
 TOP_BACK_FILES := $(sort $(foreach stage,$(TOP_BACK_STAGES),$(TOP_BACK_INPUTS_$(stage))))
@@ -23,7 +24,7 @@ ORFS_TOP_BACK = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) ABSTRACT_DIR=$(abspath $(TOP_ABSTRACT)) \
   MACRO_LIB_DIR=$(abspath $(TOP_MACRO_LIBS)) $(ORFS_TOOL_VARS) \
-  SLICE_CLOCK_REPORT=$(abspath $(SLICE_CLOCK_REPORT)) TOP_TREE_OPTIONS='-max_skew $(TOP_MAX_SKEW)' \
+  SLICE_CLOCK_REPORT=$(abspath $(SLICE_CLOCK_REPORT)) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) TOP_TREE_OPTIONS='-max_skew $(TOP_MAX_SKEW)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
   $(addprefix -o ,$(abspath $(TOP_STAGE_FILES) $(TOP_BACK_FILES)))
 
@@ -48,7 +49,7 @@ $(TOP_ROUTE)/global.txt: $(TOP_CTS)/fpb_top.def
 	cat $@
 
 # detailed route and its fill cells
-$(TOP_ROUTE)/fpb_top.def: $(TOP_ROUTE)/global.txt
+$(TOP_ROUTE)/fpb_top.def: $(TOP_ROUTE)/global.txt $(TOP_WORK)/back_stamps/5_2_route
 	$(ORFS_TOP_BACK) route
 	ODB=$(TOP_RESULTS)/5_route.odb DEF=$@ VERILOG=$(TOP_ROUTE)/fpb_top.v \
 	  $(layout) flow/scripts/write_def.tcl > $(TOP_ROUTE)/write_def.log

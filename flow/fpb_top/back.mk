@@ -17,6 +17,11 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 export TOP_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# repair on extracted parasitics after detailed routing, in ps
+export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_HOOK)
+export ROUTED_HOLD_MARGIN = 10
+export ROUTED_SETUP_MARGIN = 5
+
 # M8 and M9 carry the grid and have no resistance in the platform's values
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_rc.tcl
 

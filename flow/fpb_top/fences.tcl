@@ -56,8 +56,10 @@ proc fence {name pattern boxes} {
     }
   }
 
+  # Members stay inside, and repair and clock buffers may stand there too. An exclusive fence across the display
+  # pins made the buffers of the display outputs zigzag 120 um around it.
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   foreach box $boxes {
     odb::dbBox_create $region {*}$box
   }
