@@ -89,7 +89,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_WORK)/stamps/1_synth
 
 $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_WORK)/stamps/1_synth
 	mkdir -p $(@D)
-	echo "source $(abspath $(TOP_SDC))" > $@
+	echo "source $(abspath constraints/fpb_top.flow.sdc)" > $@
 
 # the exports after the stock flow
 $(TOP_WORK)/stamps/export: flow/scripts/write_def.tcl FORCE

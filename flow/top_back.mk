@@ -1,4 +1,4 @@
-.PHONY: cts-top route-top gds-top
+.PHONY: cts-top route-top gds-top power-sources
 
 # top layout from the clock tree on
 TOP_BACK_CONFIG := flow/fpb_top/back.mk
@@ -12,7 +12,7 @@ SLICE_CLOCK_REPORT := $(SLICE_FINAL)/report.txt
 # tree also follows the slice's insertion delay, to which it balances the top's own sinks.
 TOP_BACK_INPUTS_4_1_cts := $(TOP_BACK_CONFIG) flow/fpb_slice/parasitics.tcl flow/fpb_top/clock_trunk.tcl \
   flow/fpb_top/cts_post.tcl $(SLICE_CLOCK_REPORT)
-TOP_BACK_INPUTS_5_2_route := $(ROUTED_REPAIR_HOOK) $(TOP_BACK_CONFIG)
+TOP_BACK_INPUTS_5_2_route := $(ROUTED_REPAIR_HOOK) $(TOP_BACK_CONFIG) flow/fpb_top/route_post.tcl
 TOP_BACK_INPUTS_6_1_merge := flow/fpb_top/final_rc.tcl
 TOP_BACK_STAGES := $(patsubst TOP_BACK_INPUTS_%,%,$(filter TOP_BACK_INPUTS_%,$(.VARIABLES)))
 TOP_BACK_FILES := $(sort $(foreach stage,$(TOP_BACK_STAGES),$(TOP_BACK_INPUTS_$(stage))))
@@ -55,7 +55,7 @@ $(TOP_ROUTE)/fpb_top.def: $(TOP_ROUTE)/global.txt $(TOP_WORK)/back_stamps/5_2_ro
 	  $(layout) flow/scripts/write_def.tcl > $(TOP_ROUTE)/write_def.log
 
 # fill, final report, GDS with the slice's layout merged, the final DEF and netlist, and a SPEF a corner
-gds-top: $(TOP_FINAL)/fpb_top.gds
+gds-top: $(TOP_FINAL)/fpb_top.gds $(addprefix $(TOP_FINAL)/fpb_top_,slow.spef typical.spef fast.spef)
 
 $(TOP_FINAL)/fpb_top.gds: $(TOP_ROUTE)/fpb_top.def $(TOP_WORK)/back_stamps/6_1_merge $(TOP_ABSTRACT)/fpb_slice.gds
 	$(ORFS_TOP_BACK) finish
@@ -64,3 +64,12 @@ $(TOP_FINAL)/fpb_top.gds: $(TOP_ROUTE)/fpb_top.def $(TOP_WORK)/back_stamps/6_1_m
 	cp $(TOP_RESULTS)/6_final.v $(@D)/fpb_top.v
 	cp $(TOP_RESULTS)/6_final.odb $(@D)/fpb_top.odb
 	cp $(TOP_RESULTS)/6_final.gds $@
+
+# the supply feed points for sign-off, from the bumps of the layout
+power-sources: $(TOP_PLACE)/fpb_top.def
+	$(PYTHON) scripts/power_sources.py $(TOP_PLACE)/power_sources.tsv signoff/fpb_top.power.toml
+
+# The kit has one set of extraction rules, so the SPEF of every corner comes from the same extraction.
+$(TOP_FINAL)/fpb_top_%.spef: $(TOP_FINAL)/fpb_top.gds flow/scripts/write_spef.tcl
+	ODB=$(TOP_FINAL)/fpb_top.odb SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(layout) flow/scripts/write_spef.tcl \
+	  > $(TOP_FINAL)/spef_$*.log

@@ -115,3 +115,11 @@ foreach inst [$block getInsts] {
 }
 puts [format "cells: %.1f um2, %d hold buffers of %.1f um2, %.2f%% of the cell area" $cell_area $hold_count $hold_area \
   [expr {100 * $hold_area / $cell_area}]]
+
+# In the top the clock pin is driven by a strong arm buffer 18 um away, not by the port driver of the constraints,
+# and the top balances its own sinks to the insertion delay that this edge gives.
+set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports clk]
+foreach scene {slow fast} {
+  set values [lmap pin $flop_clocks {rise_arrival $pin $scene}]
+  puts [format "clock %s from the top's arm: clk to %d flops, mean %.1f ps" $scene [llength $values] [mean $values]]
+}

@@ -9,6 +9,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/fpb_slice/parasitics.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(TOP_TREE_OPTIONS)
 export SRAM_CLOCK_LEAD_PS = 50
+# After routing, the regional trees came out 30 ps later than their estimate and the slice clock pins 16 ps later.
+export TOP_CLOCK_ALLOWANCE_PS = 14
 export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
 
 # repair after the tree, against the port budgets that follow it
@@ -18,7 +20,7 @@ export TOP_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # repair on extracted parasitics after detailed routing, in ps
-export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_HOOK)
+export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_post.tcl
 export ROUTED_HOLD_MARGIN = 10
 export ROUTED_SETUP_MARGIN = 5
 

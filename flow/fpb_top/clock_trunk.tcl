@@ -77,8 +77,8 @@ set loads [$root getITerms]
 set trunk_port [place_buffer clk_trunk_port BUFx12f_ASAP7_75t_L $port_x $strip_y]
 set trunk_mouth [place_buffer clk_trunk_mouth BUFx24_ASAP7_75t_L $hub_x $strip_y]
 set hub_tree [place_buffer clk_hub_tree BUFx16f_ASAP7_75t_L $hub_x $spine_low]
-set arm_west [place_buffer clk_arm_west BUFx12f_ASAP7_75t_L $west $hub_y]
-set arm_east [place_buffer clk_arm_east BUFx12f_ASAP7_75t_L $east $hub_y]
+set arm_west [place_buffer clk_arm_buffer_west BUFx12f_ASAP7_75t_L $west $hub_y]
+set arm_east [place_buffer clk_arm_buffer_east BUFx12f_ASAP7_75t_L $east $hub_y]
 
 drive $trunk_port $root
 set net [new_net clk_trunk]

@@ -8,7 +8,7 @@ SCRIPT_DIR = $(FLOW_DIR)/scripts
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(FLOW_DIR)/../build/fpb_top/synth/fpb_top.v
-export SDC_FILE = $(FLOW_DIR)/../constraints/fpb_top.func.sdc
+export SDC_FILE = $(FLOW_DIR)/../constraints/fpb_top.flow.sdc
 
 # cells, SRAMs and the slice's abstract
 export ASAP7_USE_VT = RVT LVT

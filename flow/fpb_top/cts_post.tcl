@@ -15,13 +15,16 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# the slice's own mean insertion delay at SS, from its clock report
+# The slice's own mean insertion delay at SS, from its clock report, with the edge that the arm buffers give. The
+# extraction after routing adds more to the regional trees than to the H-tree, so the slices' flops are aimed that
+# much later than the estimate here balances them.
 set channel [open $::env(SLICE_CLOCK_REPORT)]
 set text [read $channel]
 close $channel
-if {![regexp -line {^clock slow: .* mean ([0-9.]+) ps} $text -> ::slice_insertion]} {
-  utl::error FLW 141 "no slow insertion delay in $::env(SLICE_CLOCK_REPORT)"
+if {![regexp -line {^clock slow from the top's arm: .* mean ([0-9.]+) ps} $text -> insertion]} {
+  utl::error FLW 141 "no slow insertion delay from the top's arm in $::env(SLICE_CLOCK_REPORT)"
 }
+set ::slice_insertion [expr {$insertion - $::env(TOP_CLOCK_ALLOWANCE_PS)}]
 
 # regions of the top's own sinks, as the trunk script drew them
 set block [ord::get_db_block]
@@ -144,8 +147,19 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x12
   $input disconnect
   $input connect $best
   estimate_parasitics -placement
-  puts [format "clock balance: %s from %.1f to %.1f ps on %s, region at %.1f ps" $name $leaf [rise_arrival $pin slow] \
-    [$best getName] [expr {$target + $::env(SRAM_CLOCK_LEAD_PS)}]]
+
+  # A net that comes too early is evened out by delay buffers ahead of the SRAM's own, since the lead counts
+  # against the skew target.
+  set delays 0
+  while {[rise_arrival $pin slow] < $target - 9 && $delays < 6} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [get_full_name $buffer]/A] \
+      -location [list [expr {[$box xMin] / double($dbu) - 3}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name clk_sram_delay -net_name clk_sram_delay
+    estimate_parasitics -placement
+    incr delays
+  }
+  puts [format "clock balance: %s from %.1f to %.1f ps on %s and %d delay buffers, region at %.1f ps" $name $leaf \
+    [rise_arrival $pin slow] [$best getName] $delays [expr {$target + $::env(SRAM_CLOCK_LEAD_PS)}]]
 }
 set_dont_touch [get_cells clk_sram*]
 
