@@ -1,4 +1,5 @@
-include = "signoff/fpb_top.limits.toml"
+# The supply feed points come from the layout's bumps, in a file of their own that scripts/power_sources.py writes.
+include = ["signoff/fpb_top.limits.toml", "signoff/fpb_top.power.toml"]
 design = "designs/fpb_top.json"
 
 [files]
@@ -17,6 +18,7 @@ sdc = ["constraints/fpb_top.shift.sdc"]
 [[macro]]
 name = "fpb_slice"
 lef = "build/fpb_top/abstract/fpb_slice.lef"
+gds = "build/fpb_top/abstract/fpb_slice.gds"
 lib = { slow = "build/fpb_top/abstract/fpb_slice_slow.lib", typical = "build/fpb_top/abstract/fpb_slice_typical.lib", fast = "build/fpb_top/abstract/fpb_slice_fast.lib" }
 
 [[macro]]
