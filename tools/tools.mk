@@ -40,3 +40,6 @@ tools-check:
 
 # the router's own repair on the routed design, as a hook after detailed routing
 ROUTED_REPAIR_HOOK = $(abspath $(TOOLS_DIR)/routed_repair.tcl)
+
+# the router's own command for a net's layers, as a procedure that the layout scripts call
+NET_LAYERS_HOOK = $(abspath $(TOOLS_DIR)/net_layers.tcl)
