@@ -194,11 +194,15 @@ include flow/top_back.mk
 include flow/scan.mk
 include flow/clock_checks.mk
 
-.PHONY: test cases check-cases early-top
+.PHONY: test cases check-cases early-top signoff
 
 # the landing test that CI runs
 test:
 	THREADS=$(THREADS) PYTHON=$(PYTHON) scripts/run_tests.sh
+
+# every level to GDS, the sign-off command on each level and the project's own checks; outside CI
+signoff:
+	THREADS=$(THREADS) PYTHON=$(PYTHON) scripts/signoff_all.sh
 
 # test cases written by the reference model
 cases:

@@ -1,4 +1,4 @@
-.PHONY: cts-slice route-slice gds-slice views-slice
+.PHONY: cts-slice route-slice gds-slice views-slice image-slice-final
 
 # slice layout from the clock tree on
 SLICE_BACK_CONFIG := flow/fpb_slice/back.mk
@@ -106,3 +106,10 @@ $(SLICE_VIEWS_DIR)/fpb_slice_typical.lib: $(SLICE_FINAL)/fpb_slice.gds flow/fpb_
 	mkdir -p $(@D)
 	LIBS='$(SLICE_TYPICAL_LIBS)' ODB=$(SLICE_FINAL)/fpb_slice.odb SDC=$(SLICE_SDC) CORNER=typical LIB=$@ \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(layout) flow/fpb_slice/views.tcl > $(SLICE_VIEWS_DIR)/typical.log
+
+# picture of the routed slice
+image-slice-final: $(SLICE_FINAL)/fpb_slice.png
+
+$(SLICE_FINAL)/fpb_slice.png: $(SLICE_FINAL)/fpb_slice.gds flow/fpb_top/image.tcl
+	QT_QPA_PLATFORM=offscreen LEFS='$(SLICE_LEFS)' DEF=$(SLICE_FINAL)/fpb_slice.def IMAGE=$@ RESOLUTION=0.12 \
+	  openroad -exit -no_splash flow/fpb_top/image.tcl > $(SLICE_FINAL)/image.log 2>&1

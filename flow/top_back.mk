@@ -1,4 +1,4 @@
-.PHONY: cts-top route-top gds-top power-sources
+.PHONY: cts-top route-top gds-top power-sources image-top-final
 
 # top layout from the clock tree on
 TOP_BACK_CONFIG := flow/fpb_top/back.mk
@@ -10,8 +10,9 @@ SLICE_CLOCK_REPORT := $(SLICE_FINAL)/report.txt
 
 # As through placement, a stage reruns with all after it when the content of its settings or scripts changes. The
 # tree also follows the slice's insertion delay, to which it balances the top's own sinks.
-TOP_BACK_INPUTS_4_1_cts := $(TOP_BACK_CONFIG) flow/fpb_slice/parasitics.tcl flow/fpb_top/clock_trunk.tcl \
+TOP_BACK_INPUTS_4_1_cts := $(TOP_BACK_CONFIG) $(NET_LAYERS_HOOK) flow/fpb_slice/parasitics.tcl flow/fpb_top/clock_trunk.tcl \
   flow/fpb_top/cts_post.tcl $(SLICE_CLOCK_REPORT)
+TOP_BACK_INPUTS_5_1_grt := flow/fpb_top/channel_drivers.tcl
 TOP_BACK_INPUTS_5_2_route := $(ROUTED_REPAIR_HOOK) $(TOP_BACK_CONFIG) flow/fpb_top/route_post.tcl
 TOP_BACK_INPUTS_6_1_merge := flow/fpb_top/final_rc.tcl
 TOP_BACK_STAGES := $(patsubst TOP_BACK_INPUTS_%,%,$(filter TOP_BACK_INPUTS_%,$(.VARIABLES)))
@@ -24,7 +25,7 @@ ORFS_TOP_BACK = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) ABSTRACT_DIR=$(abspath $(TOP_ABSTRACT)) \
   MACRO_LIB_DIR=$(abspath $(TOP_MACRO_LIBS)) $(ORFS_TOOL_VARS) \
-  SLICE_CLOCK_REPORT=$(abspath $(SLICE_CLOCK_REPORT)) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) TOP_TREE_OPTIONS='-max_skew $(TOP_MAX_SKEW)' \
+  SLICE_CLOCK_REPORT=$(abspath $(SLICE_CLOCK_REPORT)) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) NET_LAYERS_HOOK=$(NET_LAYERS_HOOK) TOP_TREE_OPTIONS='-max_skew $(TOP_MAX_SKEW)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
   $(addprefix -o ,$(abspath $(TOP_STAGE_FILES) $(TOP_BACK_FILES)))
 
@@ -41,7 +42,7 @@ $(TOP_CTS)/fpb_top.def: $(TOP_PLACE)/fpb_top.def $(TOP_WORK)/back_stamps/4_1_cts
 # global route, judged by its overflow and timing before the detailed route
 route-top: $(TOP_ROUTE)/fpb_top.def
 
-$(TOP_ROUTE)/global.txt: $(TOP_CTS)/fpb_top.def
+$(TOP_ROUTE)/global.txt: $(TOP_CTS)/fpb_top.def $(TOP_WORK)/back_stamps/5_1_grt
 	$(ORFS_TOP_BACK) grt
 	mkdir -p $(@D)
 	grep -E -A12 'Final congestion report' $(TOP_WORK)/logs/asap7/fpb_top/base/5_1_grt.log > $@
@@ -73,3 +74,10 @@ power-sources: $(TOP_PLACE)/fpb_top.def
 $(TOP_FINAL)/fpb_top_%.spef: $(TOP_FINAL)/fpb_top.gds flow/scripts/write_spef.tcl
 	ODB=$(TOP_FINAL)/fpb_top.odb SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(layout) flow/scripts/write_spef.tcl \
 	  > $(TOP_FINAL)/spef_$*.log
+
+# picture of the routed top
+image-top-final: $(TOP_FINAL)/fpb_top.png
+
+$(TOP_FINAL)/fpb_top.png: $(TOP_FINAL)/fpb_top.gds flow/fpb_top/image.tcl
+	QT_QPA_PLATFORM=offscreen LEFS='$(TOP_LEFS)' DEF=$(TOP_FINAL)/fpb_top.def IMAGE=$@ RESOLUTION=0.4 \
+	  openroad -exit -no_splash flow/fpb_top/image.tcl > $(TOP_FINAL)/image.log 2>&1

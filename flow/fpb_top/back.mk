@@ -19,6 +19,9 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 export TOP_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# strong drivers for the fill broadcast's run down the plain channel
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/channel_drivers.tcl
+
 # repair on extracted parasitics after detailed routing, in ps
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_post.tcl
 export ROUTED_HOLD_MARGIN = 10

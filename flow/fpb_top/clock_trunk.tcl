@@ -199,7 +199,8 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 foreach name [concat {clk_trunk clk_channel clk_htree clk_arm_west clk_arm_east} $feeds] {
   assign_ndr -ndr clock_trunk -net $name
 }
-set_net_routing -layers M6-M7 [concat {clk_channel clk_htree} $feeds]
+source $::env(NET_LAYERS_HOOK)
+route_on_layers M6-M7 [concat {clk_channel clk_htree} $feeds]
 set trunk_cells [concat [list $trunk_port $trunk_mouth $hub_tree $arm_west $arm_east] $repeaters \
   [lmap {name hub} $hubs {lindex $hub 0}]]
 foreach inst $trunk_cells {

@@ -59,5 +59,6 @@ export SCAN_CHAINS = 17
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export PLACE_DENSITY = 0.6
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_buffers_free.tcl
 export DONT_BUFFER_PORTS = 1
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/repair.tcl

@@ -49,3 +49,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "port buffers: $joined joined a fence"
+
+# The stock step removes buffers after this script, and took 15 of these with the others. They are held until
+# global placement is done.
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before $inst]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
