@@ -12,6 +12,10 @@ PYTHON ?= /usr/bin/python3
 include flow/asap7.mk
 include tools/tools.mk
 
+# Parasitics of the final layouts are extracted by OpenROAD, as sign-off extracts them. On the routed top the
+# router's own extraction made the north clock feed 43 ps faster than sign-off's.
+extract = openroad -exit -no_splash -threads 1
+
 RTL := $(wildcard rtl/*.sv)
 
 # $(call content_stamp,STAMP,FILES,ACTION): STAMP holds the sha256 of FILES. It is written, after ACTION, only when

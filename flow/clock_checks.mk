@@ -15,10 +15,10 @@ CLOCK_MAX_SLVT_SHARE := 35
 CLOCK_DIR ?= $(BUILD)/fpb_top/flat
 CLOCK_DESIGN ?= fpb_top
 CLOCK_NETLISTS ?= $(BUILD)/fpb_top/final/fpb_top.v $(SLICE_FINAL)/fpb_slice.v
-clock_spef = $(BUILD)/fpb_top/final/fpb_top_$(1).spef
+clock_spef = $(BUILD)/fpb_top/final/fpb_top.spef
 CLOCK_BLOCK ?= fpb_slice
 CLOCK_SLICES ?= 4
-clock_block_spef = $(SLICE_VIEWS_DIR)/fpb_slice_$(1).spef
+clock_block_spef = $(SLICE_VIEWS_DIR)/fpb_slice.spef
 clock_sdc = constraints/$(CLOCK_DESIGN).$(1).sdc
 CLOCK_SHEET ?= doc/clock_insertion.csv
 

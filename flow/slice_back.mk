@@ -33,7 +33,7 @@ $(SLICE_CTS)/fpb_slice.def: $(SLICE_PLACE)/fpb_slice.def $(addprefix $(SLICE_WOR
 	ODB=$(SLICE_RESULTS)/4_cts.odb DEF=$@ VERILOG=$(SLICE_CTS)/fpb_slice.v \
 	  $(layout) flow/scripts/write_def.tcl > $(SLICE_CTS)/write_def.log
 
-$(SLICE_CTS)/report.txt: $(SLICE_CTS)/fpb_slice.def flow/fpb_slice/clock_report.tcl
+$(SLICE_CTS)/report.txt: $(SLICE_CTS)/fpb_slice.def flow/fpb_slice/clock_report.tcl flow/scripts/via_resistance.tcl
 	SLOW_LIBS='$(SLICE_SLOW_LIBS)' FAST_LIBS='$(SLICE_FAST_LIBS)' ODB=$(SLICE_RESULTS)/4_cts.odb \
 	  SDC=constraints/fpb_slice.func.sdc PARASITICS=placement \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PATHS=$(SLICE_CTS)/paths.txt \
@@ -57,7 +57,7 @@ $(SLICE_ROUTE)/fpb_slice.def: $(SLICE_ROUTE)/global.txt
 	ODB=$(SLICE_RESULTS)/5_route.odb DEF=$@ VERILOG=$(SLICE_ROUTE)/fpb_slice.v \
 	  $(layout) flow/scripts/write_def.tcl > $(SLICE_ROUTE)/write_def.log
 
-$(SLICE_ROUTE)/report.txt: $(SLICE_ROUTE)/fpb_slice.def flow/fpb_slice/clock_report.tcl
+$(SLICE_ROUTE)/report.txt: $(SLICE_ROUTE)/fpb_slice.def flow/fpb_slice/clock_report.tcl flow/scripts/via_resistance.tcl
 	SLOW_LIBS='$(SLICE_SLOW_LIBS)' FAST_LIBS='$(SLICE_FAST_LIBS)' ODB=$(SLICE_RESULTS)/5_route.odb \
 	  SDC=constraints/fpb_slice.func.sdc PARASITICS=extracted PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PATHS=$(SLICE_ROUTE)/paths.txt $(layout) flow/fpb_slice/clock_report.tcl > $(SLICE_ROUTE)/report.log
@@ -76,7 +76,7 @@ $(SLICE_FINAL)/fpb_slice.gds: $(SLICE_ROUTE)/fpb_slice.def
 	mv $(@D)/6_final.v $(@D)/fpb_slice.v
 	mv $(@D)/6_final.odb $(@D)/fpb_slice.odb
 
-$(SLICE_FINAL)/report.txt: $(SLICE_FINAL)/fpb_slice.gds flow/fpb_slice/clock_report.tcl
+$(SLICE_FINAL)/report.txt: $(SLICE_FINAL)/fpb_slice.gds flow/fpb_slice/clock_report.tcl flow/scripts/via_resistance.tcl
 	SLOW_LIBS='$(SLICE_SLOW_LIBS)' FAST_LIBS='$(SLICE_FAST_LIBS)' ODB=$(SLICE_FINAL)/fpb_slice.odb \
 	  SDC=constraints/fpb_slice.func.sdc PARASITICS=extracted PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PATHS=$(SLICE_FINAL)/paths.txt $(layout) flow/fpb_slice/clock_report.tcl > $(SLICE_FINAL)/report.log
@@ -84,27 +84,34 @@ $(SLICE_FINAL)/report.txt: $(SLICE_FINAL)/fpb_slice.gds flow/fpb_slice/clock_rep
 	cat $@
 
 # views of the routed slice for the top: LEF, and Liberty written in one session per corner
-views-slice: $(addprefix $(SLICE_VIEWS_DIR)/fpb_slice,.lef _slow.lib _typical.lib _fast.lib .gds)
+views-slice: $(addprefix $(SLICE_VIEWS_DIR)/fpb_slice,.lef _slow.lib _typical.lib _fast.lib .gds .spef)
+
+# parasitics of the routed slice, one set of rules for every corner
+$(SLICE_VIEWS_DIR)/fpb_slice.spef: $(SLICE_FINAL)/fpb_slice.gds flow/scripts/write_spef.tcl flow/scripts/via_resistance.tcl
+	mkdir -p $(@D)
+	LEFS='$(SLICE_LEFS)' DEF=$(SLICE_FINAL)/fpb_slice.def SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(extract) \
+	  flow/scripts/write_spef.tcl > $(SLICE_VIEWS_DIR)/spef.log
 
 $(SLICE_VIEWS_DIR)/fpb_slice.gds: $(SLICE_FINAL)/fpb_slice.gds
 	mkdir -p $(@D)
 	cp $< $@
 
 $(SLICE_VIEWS_DIR)/fpb_slice.lef $(SLICE_VIEWS_DIR)/fpb_slice_slow.lib &: $(SLICE_FINAL)/fpb_slice.gds \
-    flow/fpb_slice/views.tcl
+    $(SLICE_VIEWS_DIR)/fpb_slice.spef flow/fpb_slice/views.tcl
 	mkdir -p $(@D)
-	LIBS='$(SLICE_SLOW_LIBS)' ODB=$(SLICE_FINAL)/fpb_slice.odb SDC=$(SLICE_SDC) CORNER=slow \
+	LIBS='$(SLICE_SLOW_LIBS)' ODB=$(SLICE_FINAL)/fpb_slice.odb SPEF=$(SLICE_VIEWS_DIR)/fpb_slice.spef SDC=$(SLICE_SDC) CORNER=slow \
 	  LIB=$(SLICE_VIEWS_DIR)/fpb_slice_slow.lib LEF=$(SLICE_VIEWS_DIR)/fpb_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(layout) flow/fpb_slice/views.tcl > $(SLICE_VIEWS_DIR)/slow.log
 
-$(SLICE_VIEWS_DIR)/fpb_slice_fast.lib: $(SLICE_FINAL)/fpb_slice.gds flow/fpb_slice/views.tcl $(FAST_SRAM_LIB)
+$(SLICE_VIEWS_DIR)/fpb_slice_fast.lib: $(SLICE_FINAL)/fpb_slice.gds $(SLICE_VIEWS_DIR)/fpb_slice.spef flow/fpb_slice/views.tcl \
+    $(FAST_SRAM_LIB)
 	mkdir -p $(@D)
-	LIBS='$(SLICE_FAST_LIBS)' ODB=$(SLICE_FINAL)/fpb_slice.odb SDC=$(SLICE_SDC) CORNER=fast LIB=$@ \
+	LIBS='$(SLICE_FAST_LIBS)' ODB=$(SLICE_FINAL)/fpb_slice.odb SPEF=$(SLICE_VIEWS_DIR)/fpb_slice.spef SDC=$(SLICE_SDC) CORNER=fast LIB=$@ \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(layout) flow/fpb_slice/views.tcl > $(SLICE_VIEWS_DIR)/fast.log
 
-$(SLICE_VIEWS_DIR)/fpb_slice_typical.lib: $(SLICE_FINAL)/fpb_slice.gds flow/fpb_slice/views.tcl
+$(SLICE_VIEWS_DIR)/fpb_slice_typical.lib: $(SLICE_FINAL)/fpb_slice.gds $(SLICE_VIEWS_DIR)/fpb_slice.spef flow/fpb_slice/views.tcl
 	mkdir -p $(@D)
-	LIBS='$(SLICE_TYPICAL_LIBS)' ODB=$(SLICE_FINAL)/fpb_slice.odb SDC=$(SLICE_SDC) CORNER=typical LIB=$@ \
+	LIBS='$(SLICE_TYPICAL_LIBS)' ODB=$(SLICE_FINAL)/fpb_slice.odb SPEF=$(SLICE_VIEWS_DIR)/fpb_slice.spef SDC=$(SLICE_SDC) CORNER=typical LIB=$@ \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(layout) flow/fpb_slice/views.tcl > $(SLICE_VIEWS_DIR)/typical.log
 
 # picture of the routed slice

@@ -13,7 +13,7 @@ SLICE_CLOCK_REPORT := $(SLICE_FINAL)/report.txt
 TOP_BACK_INPUTS_4_1_cts := $(TOP_BACK_CONFIG) $(NET_LAYERS_HOOK) flow/fpb_slice/parasitics.tcl flow/fpb_top/clock_trunk.tcl \
   flow/fpb_top/cts_post.tcl $(SLICE_CLOCK_REPORT)
 TOP_BACK_INPUTS_5_1_grt := flow/fpb_top/channel_drivers.tcl
-TOP_BACK_INPUTS_5_2_route := $(ROUTED_REPAIR_HOOK) $(TOP_BACK_CONFIG) flow/fpb_top/route_post.tcl
+TOP_BACK_INPUTS_5_2_route := $(ROUTED_REPAIR_HOOK) $(TOP_BACK_CONFIG) flow/fpb_top/route_post.tcl flow/scripts/via_resistance.tcl
 TOP_BACK_INPUTS_6_1_merge := flow/fpb_top/final_rc.tcl
 TOP_BACK_STAGES := $(patsubst TOP_BACK_INPUTS_%,%,$(filter TOP_BACK_INPUTS_%,$(.VARIABLES)))
 TOP_BACK_FILES := $(sort $(foreach stage,$(TOP_BACK_STAGES),$(TOP_BACK_INPUTS_$(stage))))
@@ -55,8 +55,8 @@ $(TOP_ROUTE)/fpb_top.def: $(TOP_ROUTE)/global.txt $(TOP_WORK)/back_stamps/5_2_ro
 	ODB=$(TOP_RESULTS)/5_route.odb DEF=$@ VERILOG=$(TOP_ROUTE)/fpb_top.v \
 	  $(layout) flow/scripts/write_def.tcl > $(TOP_ROUTE)/write_def.log
 
-# fill, final report, GDS with the slice's layout merged, the final DEF and netlist, and a SPEF a corner
-gds-top: $(TOP_FINAL)/fpb_top.gds $(addprefix $(TOP_FINAL)/fpb_top_,slow.spef typical.spef fast.spef)
+# fill, final report, GDS with the slice's layout merged, the final DEF and netlist, and their SPEF
+gds-top: $(TOP_FINAL)/fpb_top.gds $(TOP_FINAL)/fpb_top.spef
 
 $(TOP_FINAL)/fpb_top.gds: $(TOP_ROUTE)/fpb_top.def $(TOP_WORK)/back_stamps/6_1_merge $(TOP_ABSTRACT)/fpb_slice.gds
 	$(ORFS_TOP_BACK) finish
@@ -70,10 +70,10 @@ $(TOP_FINAL)/fpb_top.gds: $(TOP_ROUTE)/fpb_top.def $(TOP_WORK)/back_stamps/6_1_m
 power-sources: $(TOP_PLACE)/fpb_top.def
 	$(PYTHON) scripts/power_sources.py $(TOP_PLACE)/power_sources.tsv signoff/fpb_top.power.toml
 
-# The kit has one set of extraction rules, so the SPEF of every corner comes from the same extraction.
-$(TOP_FINAL)/fpb_top_%.spef: $(TOP_FINAL)/fpb_top.gds flow/scripts/write_spef.tcl
-	ODB=$(TOP_FINAL)/fpb_top.odb SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(layout) flow/scripts/write_spef.tcl \
-	  > $(TOP_FINAL)/spef_$*.log
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+$(TOP_FINAL)/fpb_top.spef: $(TOP_FINAL)/fpb_top.gds flow/scripts/write_spef.tcl flow/scripts/via_resistance.tcl
+	LEFS='$(TOP_LEFS)' DEF=$(TOP_FINAL)/fpb_top.def SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(extract) \
+	  flow/scripts/write_spef.tcl > $(TOP_FINAL)/spef.log
 
 # picture of the routed top
 image-top-final: $(TOP_FINAL)/fpb_top.png

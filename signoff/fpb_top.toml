@@ -1,6 +1,8 @@
 # The supply feed points come from the layout's bumps, in a file of their own that scripts/power_sources.py writes.
 include = ["signoff/fpb_top.limits.toml", "signoff/fpb_top.power.toml"]
 design = "designs/fpb_top.json"
+# the assembly holds about 280,000 cells with its four slices, against 49,000 in the slice alone
+patience = 4
 
 [files]
 synth = "build/fpb_top/synth/fpb_top.v"

@@ -19,11 +19,7 @@ unset_case_analysis [get_ports scan_en]
 
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $::env(LIB)].spef
-write_spef $spef
-read_spef $spef
+read_spef $::env(SPEF)
 write_timing_model -library_name fpb_slice_$::env(CORNER) $::env(LIB)
 
 if {[info exists ::env(LEF)]} {

@@ -11,6 +11,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 export SRAM_CLOCK_LEAD_PS = 50
 # After routing, the regional trees came out 30 ps later than their estimate and the slice clock pins 16 ps later.
 export TOP_CLOCK_ALLOWANCE_PS = 14
+# The mesh SRAMs' own clock buffers came out 11 ps earlier to 6 ps later than their estimate, against the 30 ps that
+# the regional trees grew, which made their lead about 75 ps and the skew across the domain 110.7 ps at SS. They aim
+# this much closer to their region's estimate.
+export SRAM_CLOCK_ALLOWANCE_PS = 25
+# The north region's feed crosses the plain channel in one run of 205 um, whose wire delay does not shrink at FF as
+# the other regions' buffers do. Balanced as if 36 ps later, the region came out 15 ps early at SS and 22 ps late at
+# FF, which missed hold into the AXI read registers by 10 ps. It is balanced as if this much later, for about 30 ps
+# early at SS and 11 ps late at FF.
+export CLOCK_REGION_ALLOWANCE_PS = north 54
 export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
 
 # repair after the tree, against the port budgets that follow it
@@ -23,8 +32,9 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/channel_drivers.tcl
 
 # repair on extracted parasitics after detailed routing, in ps
+# The repair's own extraction left the AXI read inputs with 10 ps of hold, which sign-off's read as -6 ps.
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_post.tcl
-export ROUTED_HOLD_MARGIN = 10
+export ROUTED_HOLD_MARGIN = 18
 export ROUTED_SETUP_MARGIN = 5
 
 # M8 and M9 carry the grid and have no resistance in the platform's values

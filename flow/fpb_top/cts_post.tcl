@@ -84,6 +84,9 @@ unset_dont_touch $hubs
 set steps 0
 for {set round 0} {$round < 3} {incr round} {
   set means [group_means]
+  dict for {name allowance} $::env(CLOCK_REGION_ALLOWANCE_PS) {
+    dict set means $name [expr {[dict get $means $name] + $allowance}]
+  }
   set target [tcl::mathfunc::max {*}[dict values $means]]
   set added 0
   dict for {name value} $means {
@@ -103,6 +106,22 @@ for {set round 0} {$round < 3} {incr round} {
   incr steps $added
   estimate_parasitics -placement
 }
+
+# The last delay buffer of a region drives its feed to the first repeater, which for the north region is the run of
+# 205 um up the plain channel. BUFx12f left a slew of 380 ps at the far end. The short feeds keep BUFx12f, since a
+# BUFx24 there came out 6 to 20 ps slower.
+foreach name [dict keys $means] {
+  set feed [$block findNet clk_feed_$name]
+  if {$feed ne "NULL"} {
+    set driver [[$feed getFirstOutput] getInst]
+    set box [$feed getTermBBox]
+    set span [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]
+    if {[string match clk_delay_* [$driver getName]] && $span > 100 * $dbu} {
+      $driver swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    }
+  }
+}
+estimate_parasitics -placement
 set_dont_touch $hubs
 if {$steps > 0} {
   set_dont_touch [get_cells clk_delay_*]
@@ -118,7 +137,8 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x12
   set name [get_full_name $pin]
   set inst [$block findInst [get_full_name [$pin instance]]]
   set iterm [$inst findITerm clk]
-  set target [expr {[dict get $means [region {*}[$inst getLocation]]] - $::env(SRAM_CLOCK_LEAD_PS)}]
+  set target [expr {[dict get $means [region {*}[$inst getLocation]]] - $::env(SRAM_CLOCK_LEAD_PS) \
+    + $::env(SRAM_CLOCK_ALLOWANCE_PS)}]
   set leaf [rise_arrival $pin slow]
   set candidates [list [$iterm getNet]]
   while {1} {
@@ -159,7 +179,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x12
     incr delays
   }
   puts [format "clock balance: %s from %.1f to %.1f ps on %s and %d delay buffers, region at %.1f ps" $name $leaf \
-    [rise_arrival $pin slow] [$best getName] $delays [expr {$target + $::env(SRAM_CLOCK_LEAD_PS)}]]
+    [rise_arrival $pin slow] [$best getName] $delays [dict get $means [region {*}[$inst getLocation]]]]
 }
 set_dont_touch [get_cells clk_sram*]
 
