@@ -593,6 +593,55 @@ The grid adds M7 straps of 0.544 um at a pitch of 10.8 um, which land on the sli
 straps of 1.6 um. Each rail's M9 straps are 50 um apart, and each rail is fed at points 50 um apart along them, with
 the rows of the two rails 25 um apart. The flow writes these points as ``power_sources.tsv`` beside the placed design.
 
+Top clock tree as built
+-----------------------
+
+The root port ``clk`` at the south centre drives a trunk of placed buffers, whose last one stands at the plain
+channel's south mouth and drives the channel's run north to the hub at the quad centre. There the H-tree's buffer
+feeds two matched arm buffers, west and east of the centre, each of which drives the clock pins of the north and the
+south slice beside it. The top's own sinks fall into five regions: the west region with the camera path and its
+SRAMs, the north strip, the east strip, the south strip and the spine. Each region has a hub buffer at the quad centre
+and a chain of repeaters about 60 um apart to the region's centre, from which the tree builder makes the region's
+tree. The trees behind the top's clock gates are built first, as nets of their own. The trunk, the H-tree and the
+feeds run on M6 and M7.
+
+The regions are balanced to the slices' flops at SS by delay buffers behind each hub, so that the channel's load does
+not change. The slices' flops are aimed at their insertion from the arm buffers' edge (235.4 ps at SS in the slice's
+own report) less 14 ps, since the regional trees come out of routing about 30 ps later than the placement estimate
+and the slice clock pins about 16 ps later. The north region hangs on a feed that crosses the whole plain channel in
+one run of 205 um, which can hold no repeater. Its wire delay does not shrink at FF as the other regions' buffers
+do, so the region is balanced as if 54 ps later than its estimate, which leaves it about 30 ps early at SS and 11 ps
+late at FF. The feed is driven by a BUFx24. Each SRAM clock pin has a buffer of its own, fed from the net of its
+tree that brings it closest to 50 ps ahead of its region, with delay buffers where even the last net is too early.
+The mesh SRAMs aim 25 ps later than that, since their short branches do not grow in routing as the regions do.
+
+The figures below are from the flat assembly of run r40 with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - arrival at the four slice clock pins
+     - 299.7 to 302.3 ps
+     - 210.0 to 212.2 ps
+   * - mean arrival at the slices' flops
+     - 529.1 ps
+     - 343.1 ps
+   * - mean arrival at the north strip's flops
+     - 496.8 ps
+     - 353.9 ps
+   * - insertion delay, latest flop
+     - 556.4 ps
+     - 382.9 ps
+   * - skew, all flops and SRAM clock pins
+     - 73.7 ps
+     - 68.8 ps
+
+The latest flops are the pyramid builder's behind its clock gate in the west region, and the earliest pins are the
+slices' own SRAMs, which lead the slices' flops by 45 to 47 ps at SS by the slice's own tree.
+
 Flat timing and clock targets
 -----------------------------
 

@@ -150,3 +150,193 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - see record
      - -
      - ``r13_slice_signoff.rst``
+   * - r14
+     - slice
+     - after ``4880628``
+     - full sign-off run
+     - sign-off: pass
+     - sign-off: pass
+     - -
+     - see record
+     - -
+     - ``r14_slice_signoff.rst``
+   * - r15 to r27
+     - top
+     - ``6542f8e`` to ``f0ea1c6``
+     - clock tree, routing, GDS
+     - -16.9 to +8.1 (flow)
+     - +10 to +15 (flow)
+     - -
+     - 0 router violations
+     - -
+     - ``r15_top_route.rst``
+   * - r21
+     - slice
+     - before ``0b967ed``
+     - full sign-off run, figures recorded
+     - sign-off: pass
+     - sign-off: pass
+     - -
+     - see record
+     - -
+     - ``r14_slice_signoff.rst``
+   * - r28
+     - top
+     - before ``0b967ed``
+     - sign-off's structure, electrical, slack and layout checks
+     - sign-off: pass
+     - sign-off: pass
+     - -
+     - -
+     - -
+     - ``r15_top_route.rst``
+   * - r29
+     - top
+     - ``0b967ed``
+     - detailed route, GDS; flat timing
+     - flat: +4.3 / 0
+     - flat: +1.6
+     - -
+     - 0 router violations
+     - -
+     - ``r15_top_route.rst``
+   * - r31
+     - both
+     - ``0b967ed``
+     - clean rebuild of both levels to GDS; flat timing
+     - flat: +4.3 / 0
+     - flat: +1.6
+     - -
+     - 0 router violations
+     - 8,597 slice
+     - ``r31_top_signoff.rst``
+   * - r32
+     - top
+     - uncommitted: ``0b967ed`` with the SRAM clock allowance
+     - detailed route, GDS; flat timing
+     - flat: -24.4 / -1,960
+     - flat: +11.5
+     - -
+     - 0 router violations
+     - -
+     - ``r31_top_signoff.rst``
+   * - r33
+     - slice
+     - ``0b967ed``
+     - full sign-off run, figures recorded
+     - sign-off: +41.2 / 0
+     - sign-off: +11.0
+     - -
+     - sign-off: pass
+     - 8,598
+     - ``r14_slice_signoff.rst``
+   * - r34
+     - top
+     - layout of r32
+     - sign-off's timing, electrical and structure checks
+     - sign-off: -50.8
+     - sign-off: -6.2
+     - -
+     - -
+     - -
+     - ``r31_top_signoff.rst``
+   * - r35
+     - top
+     - uncommitted: via resistance, fill nets on M6 and M7
+     - detailed route, GDS; sign-off checks
+     - sign-off: -64.0
+     - sign-off: -24.8
+     - -
+     - 0 router violations
+     - -
+     - ``r31_top_signoff.rst``
+   * - r36
+     - top
+     - uncommitted: OpenROAD extraction, north allowance 36 ps
+     - detailed route, GDS; sign-off checks
+     - sign-off: met; flat -9.1
+     - sign-off: -10.1
+     - -
+     - 0 router violations
+     - -
+     - ``r31_top_signoff.rst``
+   * - r37
+     - top
+     - uncommitted: fill nets on M4-M5 and M6-M7 in turn
+     - detailed route, GDS; flat timing
+     - flat: -58.5
+     - flat: -31.5
+     - -
+     - 0 router violations
+     - -
+     - ``r31_top_signoff.rst``
+   * - r38
+     - top
+     - uncommitted: fill nets on M3 to M5
+     - detailed route, stopped
+     - flow: -86.5
+     - flow: +10.6
+     - -
+     - -
+     - -
+     - ``r31_top_signoff.rst``
+   * - r39
+     - top
+     - uncommitted: north allowance 54 ps, hold margin 10 ps
+     - detailed route, GDS; sign-off checks
+     - sign-off: met; flat -5.3
+     - sign-off: -6.2
+     - -
+     - 0 router violations
+     - -
+     - ``r31_top_signoff.rst``
+   * - r40
+     - top
+     - ``2f2a27f``
+     - detailed route, GDS; sign-off checks; flat timing
+     - sign-off: met; flat +3.4 / 0
+     - sign-off: met; flat -4.1
+     - -
+     - 0 router violations
+     - 43,309 with the slices
+     - ``r31_top_signoff.rst``
+   * - r41
+     - top
+     - ``2f2a27f``, layout of r40
+     - full sign-off run, figures recorded
+     - sign-off: met
+     - sign-off: met
+     - -
+     - routing passes; 4 shorts in lvs
+     - -
+     - ``r41_top_signoff.rst``
+   * - r42
+     - top
+     - uncommitted: smaller leaf clusters in every region
+     - detailed route, GDS in a separate build; flat timing
+     - flat: -16.0 / -142.5
+     - flat: -0.3
+     - -
+     - 0 router violations
+     - -
+     - ``r31_top_signoff.rst``
+   * - r43, r44
+     - top
+     - ``ca92862``, layout of r40
+     - sign-off's crossings, equiv and rtl checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r41_top_signoff.rst``
+   * - r45
+     - top
+     - uncommitted: smaller leaf clusters in the north region only
+     - detailed route, GDS in a separate build
+     - flow: -76.5
+     - flow: +18.0
+     - -
+     - 0 router violations
+     - -
+     - ``r31_top_signoff.rst``
