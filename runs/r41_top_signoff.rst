@@ -29,7 +29,20 @@ comparisons (runs r43 and r44, ``--only``); all three pass there.
            note: listed with a reason, and not verified: other/u_mesh.commit_ok, static/u_slice*.pix_data
    PASS  rtl          6 of 6 items passed
 
-TOPREST
+The run also passed ``mutants`` (2 of 2 items) with four survivors: ``!req_valid`` in ``fetch_ctl.sv`` held at 0 in
+``u_slice2``, the clock of ``u_axi_wr``'s level-2 slot-0 clock gate inverted, and in ``u_slice3``'s level-0 fetch
+walker ``run_taken`` held at 1 and ``!rst_n || start`` held at 0. ``drc`` passed on the 682 of the die's 3,408 windows that it draws (9,745 s into the run),
+``levels`` and ``goals`` passed, and the run wrote its 15 figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9745 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... synth_cells=36689 ... cell_area_um2=8917.2 wire_length_um=8.8763e+05 power_mw=422.28 period_ns=0.943
+     setup_slack_ns=0.014262 hold_slack_ns=0.004809 timed_endpoints=53562 exceptions=18 excepted_endpoints=1956
+   SIGNOFF FAIL fpb_top (not signed off): 21 passed; failed: gatesim, equiv, rtl, crossings, ir, lvs, clocks, electrical
+
+The whole run took 2 hours 43 minutes with four jobs, most of it in ``drc``.
 
 The misses, each in ``signoff/pending`` with its cause:
 
