@@ -595,7 +595,11 @@ for each rail every 50 um, the bands of the two rails 25 um apart. Signals stop 
 alone; the maximum width of 2 um on both sets the number of straps rather than their width. Each rail is fed by bumps
 50 um apart along its bands, whose 16 um pad covers the band's three straps, with the rows of the two rails 25 um
 apart. The flow writes the straps under each bump as ``power_sources.tsv`` beside the placed design. With single
-straps of 1.6 um the slices, at about 4.4 W/mm2, saw a drop of 4.9% (r41); with these bands 0.7% (r47).
+straps of 1.6 um the slices, at about 4.4 W/mm2, saw a drop of 4.9% (r41). With these bands and crossings of at most
+16 cuts, the drop read 2.34% on VDD and 2.28% on VSS once each slice drew the 80.2 mW of its own run (r71; the 0.7% of
+r47 was read with the slices drawing nothing). Once the top is routed, each M7-M8 and M8-M9 crossing therefore gets
+the full via array that its footprint holds, 7 x 23 and 16 x 16 cuts, above the signal layers, so that no signal
+moves; the drop at the slices is then 1.98% on VDD and 1.96% on VSS (r74).
 
 Top clock tree as built
 -----------------------

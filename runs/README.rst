@@ -470,3 +470,123 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - -
      - -
      - ``r47_top_repairs.rst``
+   * - r61
+     - top
+     - ``eba8136``, north port registers one delay buffer later
+     - sign-off's slack, electrical, clocks; flat
+     - sign-off: +8.9
+     - sign-off: +4.6; flat: -5.4
+     - -
+     - -
+     - -
+     - ``r61_top_closure_trials.rst``
+   * - r62
+     - top
+     - r61 with a tie cell for each constant output
+     - slew view, routed repair
+     - repair's view: -43.8
+     - -
+     - -
+     - -
+     - -
+     - ``r61_top_closure_trials.rst``
+   * - r63
+     - top
+     - r62 with the channel nets at twice the spacing on M5 and M7
+     - slew view
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``r61_top_closure_trials.rst``
+   * - r64
+     - top
+     - r63 with the channel nets kept to M4 to M7
+     - slew view
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``r61_top_closure_trials.rst``
+   * - r65
+     - top
+     - r64 with M3 closed in the plain channel
+     - sign-off's slack, electrical, clocks; flat
+     - sign-off: -6.3; flat: -14.2
+     - sign-off: +11.9; flat: -2.8
+     - -
+     - 0
+     - -
+     - ``r61_top_closure_trials.rst``
+   * - r66
+     - top
+     - r65, arbiter hold repaired with 20 ps more uncertainty
+     - as r65
+     - sign-off: -16.0
+     - flat: -10.4
+     - -
+     - -
+     - -
+     - ``r61_top_closure_trials.rst``
+   * - r67
+     - top
+     - r65, routed repair aiming at 35 ps
+     - as r65
+     - sign-off: -9.5
+     - flat: -1.9
+     - -
+     - -
+     - -
+     - ``r61_top_closure_trials.rst``
+   * - r68
+     - top
+     - r65, budgets 10 ps tighter in the layout's constraints
+     - as r65
+     - sign-off: -39.0
+     - flat: -3.7
+     - -
+     - -
+     - -
+     - ``r61_top_closure_trials.rst``
+   * - r69
+     - top
+     - r65 without the port-register delay
+     - sign-off's slack, electrical
+     - sign-off: -40.0
+     - -
+     - -
+     - -
+     - -
+     - ``r61_top_closure_trials.rst``
+   * - r70
+     - top
+     - r65, chains also beginning in the south strip
+     - sign-off's slack, electrical
+     - sign-off: -62.3
+     - -
+     - -
+     - 0
+     - -
+     - ``r61_top_closure_trials.rst``
+   * - r71
+     - both
+     - ``eba8136``, ``make signoff`` from a clean checkout, stopped during the top's run
+     - full runs; the top's stopped after ``routing``
+     - sign-off: slack passes 36 of 36
+     - -
+     - -
+     - -
+     - -
+     - ``r61_top_closure_trials.rst``
+   * - r72
+     - top
+     - ``eba8136``, grid script with full M7-M8 and M8-M9 via arrays
+     - sign-off's ir, levels, slack, electrical, clocks
+     - sign-off: +4.6
+     - sign-off: -7.7
+     - -
+     - -
+     - -
+     - ``r61_top_closure_trials.rst``
