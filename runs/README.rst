@@ -590,3 +590,43 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - -
      - -
      - ``r61_top_closure_trials.rst``
+   * - r73
+     - both
+     - ``e3410c6``, ``make signoff`` from a clean checkout
+     - every step but the top's sign-off, which ran out of memory
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r61_top_closure_trials.rst``
+   * - r74
+     - both
+     - ``e3410c6``, the top of r55 with full via arrays
+     - the slice's full run; the top's full run to ``macros``
+     - sign-off: slack passes 36 of 36
+     - -
+     - -
+     - -
+     - -
+     - ``r61_top_closure_trials.rst``
+   * - r75
+     - top
+     - r74 with the 41 heaviest channel nets routed again at twice the spacing
+     - routed ECO
+     - -
+     - -
+     - -
+     - 197
+     - -
+     - ``r61_top_closure_trials.rst``
+   * - r76
+     - both
+     - ``463171c``, ``make signoff`` from a clean checkout
+     - every step; ``SIGNOFF PASS fpb_slice``, ``SIGNOFF OPEN fpb_top``
+     - sign-off: slice +64.6, top +8.3; flat +0.9
+     - sign-off: slice +11.6, top +16.4; flat +8.8
+     - -
+     - 0
+     - slice 8,589; top 8,705
+     - ``r61_top_closure_trials.rst``

@@ -1,5 +1,5 @@
-r61 to r73: the top's open items tried again, the static drop with the slices' power, and ``make signoff``
-=========================================================================================================
+r61 to r76: the top's open items tried again, the static drop with the slices' power, and ``make signoff``
+==========================================================================================================
 
 The top of r55 left two items open in ``signoff/pending``: the north strip's port-register skew (51.4 ps against
 47.2 at SS) and the fill broadcast's data slew (7 pins, worst 353 ps against 320). These runs tried each again in the
@@ -12,7 +12,7 @@ r61). Each trial was built from commit ``eba8136`` in a build folder of its own,
 the trials' flow changes landed, and the committed top stays that of r55.
 
 Port-register skew: the north port registers one delay buffer later (r61)
-------------------------------------------------------------------------
+-------------------------------------------------------------------------
 
 The north region sits early at SS because its feed up the plain channel is wire-bound, and its AXI port registers set
 the port skew. A step after the tree gave the registers that take an AXI input or drive an AXI output through logic
@@ -173,3 +173,27 @@ ones, flat timing, the clock targets and the four-state check. The top's sign-of
 out-of-memory killer after 484 s (17.9 GB resident), while two other top runs and the landing test shared the
 machine's 47 GB. r76 ran it again on ``463171c`` alone, with eight sign-off jobs and the locked limits beside the
 clone.
+
+r76 took 82 minutes on this machine and every step passed:
+
+.. code-block:: text
+
+   slice_layout     pass
+   slice_signoff    pass
+   slice_scan       pass
+   top_layout       pass
+   top_power        pass
+   top_signoff      pass
+   top_scan         pass
+   flat_timing      pass
+   clock_targets    pass
+   insertion_sheet  pass
+   xcheck           pass
+   SIGNOFF PASS fpb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN fpb_top (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The top's run read setup +8.3 ps and hold +16.4 ps, the drop at the slices 1.978% on VDD and 1.964% on VSS, LVS,
+netlist simulation (24 of 24), mutants, routing and drc (682 of 3,408 windows) passing, and the two open items as in
+r55: 7 fill-broadcast pins up to 353 ps, and the port skew at 51.4 ps. Its flat timing (setup +0.9 ps at SS, hold
++8.8 ps at FF) and clock targets (11 of 11; insertion 573.3 ps, skew 91.1 ps at SS) equal r55's, as its signal
+layout does.
