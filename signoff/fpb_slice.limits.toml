@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.028]
 # SRAM power for static IR analysis (an estimate on the abstract model)
 [power]
 macro_mw.fakeram_256x128 = 5.0
+
+# outline at 54% utilization of cells, taps and SRAMs, from the frozen netlist (183.924 x 199.26 um)
+[[goal]]
+figure = "die_area_um2"
+max = 36700

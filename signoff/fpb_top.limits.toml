@@ -104,3 +104,8 @@ min = 2.51
 [[goal]]
 figure = "bench_camera_px_per_cycle"
 min = 0.72
+
+# 3:2 outline around the quad of slices at 54% utilization, with 12 um plain channels (706.32 x 470.88 um)
+[[goal]]
+figure = "die_area_um2"
+max = 333000
