@@ -198,6 +198,8 @@ include flow/top.mk
 include flow/top_back.mk
 include flow/scan.mk
 include flow/clock_checks.mk
+include flow/handoff.mk
+include flow/budgets.mk
 
 .PHONY: test cases check-cases early-top signoff
 

@@ -1,0 +1,634 @@
+Ivel-FPB integration notes
+==========================
+
+``fpb_top`` is the block that the SoC instantiates: the foveated passthrough blender, in ASAP7 at 1.06 GHz (943 ps)
+on ``clk`` and 100 MHz on ``pclk``, with four placements of the hardened slice ``fpb_slice`` inside it. These notes
+give what the chip integration team needs to place, power, clock, reset, test and connect it. The ports, registers and
+formats are those of the interface document, and the floorplan and clock tree those of the plan, sections "Top
+floorplan as built" and "Top clock tree as built".
+
+Every figure names the run that made it. Unless a row says otherwise, it comes from run r76, the last ``make signoff``
+from a clean checkout of commit ``463171c``, whose layouts are those of slice run r50 and top run r55 with the grid's
+full via arrays. The plain channel between the west and east slices is about to change, and the final figures will come
+from a later run. The tables therefore carry a run column, and the section "Updating the figures" names the file or
+target behind each of them.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - run
+   * - outline
+     - 706.32 x 470.88 um (332,592 um2), a 3:2 rectangle
+     - r76
+   * - origin
+     - (0, 0) at the south-west corner of the outline, DEF units of 1,000 per um
+     - r76
+   * - core
+     - 704.376 x 469.8 um, rows from (0.972, 0.54) um at a height of 0.27 um
+     - r76
+   * - ``u_slice0``, north-west
+     - (220.464, 247.59) um, R0
+     - r76
+   * - ``u_slice1``, north-east
+     - (416.34, 247.59) um, MY
+     - r76
+   * - ``u_slice2``, south-west
+     - (220.464, 12.15) um, MX
+     - r76
+   * - ``u_slice3``, south-east
+     - (416.34, 12.15) um, R180
+     - r76
+   * - slice outline
+     - 183.924 x 199.26 um
+     - r76
+
+The outline is derived in the layout flow from the abstracts of the slice and the SRAMs, and is larger than the 531 x
+354 um of the first estimate because the slice grew (plan, "Slice floorplan as placed"). The regions around the quad of
+slices are the west region of 220.4 um (camera path, APB registers, six row-window SRAMs and two mesh SRAMs), the north
+strip of 24 um (AXI pins, pyramid writer and read arbiter), the east strip of 106 um (display merges and pins), the
+south strip of 12 um (clock root, reset and scan pins) and the spine of 36.2 um between the north and south slices.
+
+The plain channel between the west and east slices is described here as per the plan, since it will change. It is
+11.988 um wide, from x = 404.352 to 416.34 um, and holds a placement blockage over its whole length beside the slices
+(y = 12.15 to 211.41 um and 247.59 to 446.85 um), so it holds no cells. The fill broadcast's 263 nets run down its
+north half from the arbiter in the north strip to the spine, and so does the north region's clock feed, in one
+unbuffered run of 205 um. The clock trunk runs up its south half from the channel's south mouth to the quad centre. In
+the coming layout the channel will hold repeaters and clock buffers of the nets that run along it, on rows with their
+own taps, and will stay 12 um wide or less.
+
+Pins
+----
+
+Every signal pin is a rectangle of 0.084 x 0.024 um on M4 (west and east edges) or 0.024 x 0.084 um on M5 (north and
+south edges), with its centre 0.042 um inside the outline. Only ``clk`` is fixed. The others were placed by the layout
+flow and can move in a later run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - interfaces, from the origin outwards
+     - run
+   * - west (x = 0)
+     - M4
+     - 159
+     - ``cam1_*`` at y = 212.2 to 230.9 um, ``apb_*`` at y = 228.7 to 255.0 um with ``pclk`` (y = 243.66 um) and
+       ``presetn`` (y = 246.44 um), ``cam0_*`` at y = 239.5 to 257.4 um
+     - r76
+   * - north (y = 470.88 um)
+     - M5
+     - 706
+     - the write channels over the west region at x = 17.9 to 220.4 um, the read channels beside the arbiter at
+       x = 330.4 to 417.6 um
+     - r76
+   * - east (x = 706.32 um)
+     - M4
+     - 136
+     - ``disp1_*`` at y = 205.6 to 218.0 um, ``disp0_*`` at y = 241.9 to 255.1 um
+     - r76
+   * - south (y = 0)
+     - M5
+     - 37
+     - ``rst_n`` (x = 98.89 um), ``scan_en`` (x = 156.2 um), ``scan_out[16:0]`` (x = 168.9 to 381.1 um), ``clk``
+       (x = 353.148 um), ``scan_in[16:0]`` (x = 229.2 to 411.0 um)
+     - r76
+
+The inputs that the block never reads lie at the corners: ``apb_pstrb[3:0]``, ``cam0_tdata[31:30]`` and
+``cam1_tdata[31:30]`` at the ends of the west edge, and ``m_axi_bid[3:0]`` at the west end of the north edge. The
+constant AXI write-address fields (ID, size, burst, lock, cache, protection and QoS) sit together at x = 218.5 to
+220.4 um. The supply pins ``VDD`` and ``VSS`` are the M9 straps of the grid, 42 of each, 1.8 um wide and the height of
+the core (see "Supply").
+
+Keep-out
+--------
+
+The keep-out over the SoC's process and thermal monitor spans 225.44 to 245.44 um in both axes, a square of 20 um
+centred at (235.44, 235.44) um, a third of the width from the west edge and on the horizontal midline. It lies in the
+spine between ``u_slice0`` and ``u_slice2``. The SoC must place its monitor under these coordinates, which moved with
+the outline from the 167 to 187 um of the plan's first floorplan.
+
+It holds no cells and no taps (the rows through it are cut at its edges), and no shape on M1 to M6. In the final DEF of
+r76 the only shapes over it are M7 signal wires, the grid's M7, M8 and M9 straps and the grid's vias between M7 and M9.
+Note that the final DEF carries the keep-out as a placement blockage alone. The obstructions on M1 to M6 are in the
+floorplan's DEF (``build/fpb_top/place/2_floorplan.def``), so an abstract of the block must add them.
+
+Supply
+------
+
+The block has one supply, ``VDD`` with ``VSS``, and no power domains or switches. The grid carries the cells' rails on
+M1 and M2 with M5 and M6 straps as in the slice, M7 straps of 0.544 um at a pitch of 10.8 um that land on the slices' M6
+supply pins, M8 straps of 1.8 um that alternate between the rails every 3 um, and bands of three M9 straps of 1.8 um,
+7.1 um apart, one band of each rail every 50 um, the bands of the two rails 25 um apart. Each M7-M8 and M8-M9 crossing
+has the full via array that its footprint holds (plan, "Top floorplan as built").
+
+The static drop was analysed with a bump of 16 um on each band every 50 um, the bumps of the two rails 25 um apart in
+both axes. Each bump feeds the three M9 straps under its pad, at five points on each, which are the feed points of
+sign-off's IR check (``signoff/fpb_top.power.toml``, generated from ``build/fpb_top/place/power_sources.tsv``). The SoC
+must place its bumps at these centres, or the drop must be analysed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - centres, um
+     - run
+   * - ``VDD``
+     - 126 (14 columns of 9)
+     - x = 38.372 + 50 i for i = 0 to 13, y = 25.54 + 50 j for j = 0 to 8
+     - r76
+   * - ``VSS``
+     - 126 (14 columns of 9)
+     - x = 13.372 + 50 i for i = 0 to 13, y = 50.54 + 50 j for j = 0 to 8
+     - r76
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+     - run
+   * - static drop at the slices, top
+     - 1.98% on ``VDD``, 1.96% on ``VSS``, with each slice drawing the 80.2 mW of its own run
+     - 2%
+     - r74 (r76 reads 1.98% on the worse rail)
+   * - static drop, slice
+     - 0.23%
+     - 1%
+     - r76
+
+The specification shares 3% of static drop per rail as 2% in the top and 1% in the slice.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use in the block
+   * - M1
+     - the cells' pins and rails, no routing
+   * - M2 to M6
+     - signals of the top and of the slices, the cells' rails on M2, the grid's M5 and M6 straps, the slices' M6 supply
+       pins
+   * - M7
+     - the top's signals (the fill broadcast, clock trunk and H-tree among them) and the grid's M7 straps
+   * - M8
+     - supply alone, straps of 1.8 um every 3 um
+   * - M9
+     - supply alone, bands of three straps under the bumps, which are the supply pins
+   * - Pad
+     - nothing
+
+No layer up to M9 is left free above the block. Signals stop at M7, and M8 and M9 carry the grid. The block draws
+nothing on the Pad layer.
+
+Clocks
+------
+
+``clk`` enters at its fixed pin at (353.148, 0.042) um on M5, at the middle of the south edge. A trunk of placed
+buffers runs from it to the plain channel's south mouth, and its last buffer drives the run up the channel to the hub
+at the quad centre. There the H-tree feeds the four slice clock pins, and a hub buffer for each of the top's five
+regions feeds that region's tree (plan, "Top clock tree as built"). ``pclk`` enters on the west edge at
+(0.042, 243.66) um on M4 and clocks the APB slave and its side of the crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - limit
+     - run
+   * - insertion delay, ``clk`` pin to the latest flop or SRAM clock pin
+     - 573.3 ps
+     - 456.0 ps
+     - 391.1 ps
+     - 595 ps
+     - r76 (flat)
+   * - clock latency of ``clk`` by sign-off
+     - 534 ps
+     - 423 ps
+     - 361 ps
+     -
+     - r76
+   * - skew across ``clk``, SRAM clock pins included
+     - 91.1 ps
+     - 71.6 ps
+     - 74.7 ps
+     - 100 ps
+     - r76 (flat)
+   * - arrival at the four slice clock pins
+     - 306.7 to 309.2 ps
+     - 247.8 to 250.2 ps
+     - 215.8 to 218.0 ps
+     - 20 ps spread
+     - r76 (flat)
+   * - insertion delay of ``pclk``
+     - 179.0 ps
+     - 141.0 ps
+     - 119.4 ps
+     -
+     - r76 (flat)
+   * - skew across ``pclk``
+     - 10.8 ps
+     - 11.4 ps
+     - 11.5 ps
+     -
+     - r76 (flat)
+
+The insertion delay at every slice and SRAM clock pin, at all three corners, is in the insertion-delay sheet
+``doc/clock_insertion.csv`` (``make insertion-sheet``, r55, equal to that of r76).
+
+The block assumes the following of the arriving clocks:
+
+* ``clk`` has a period of 943 ps at SS (0.63 V, 100 C) with the constraints' default waveform, high for the first half.
+  Every flop takes the rising edge.
+* ``pclk`` has a period of 10 ns and no phase relation to ``clk``. Every crossing between them is synchronized inside
+  the block.
+* Each clock pin is driven as by a ``BUFx4_ASAP7_75t_R``, and the latency counts from the pin.
+* The constraints hold an uncertainty of 28 ps for setup and 8 ps for hold on both clocks, which must cover the
+  arriving clock's jitter.
+* In the ``shift`` mode both clocks run at 100 MHz.
+
+The port budgets of the top (see "Interface timing") count from the mean clock arrival at the block's registers. The
+SoC's registers on the other side of each interface are thus assumed to be clocked at that moment, about the clock
+latency above after the edge at the ``clk`` pin. The SoC's tree must reach the block's ``clk`` pin that much ahead of
+its own interface registers, or the budgets must be moved by the difference. The north strip's AXI port registers are
+clocked up to 51.4 ps before the mean at SS, against 47.2 ps allowed (r76, open).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - description
+   * - ``rst_n``
+     - ``clk``
+     - main reset, active low, asynchronous to ``clk``, which must reset the AXI interconnect too
+   * - ``presetn``
+     - ``pclk``
+     - APB reset, active low, asynchronous to ``pclk``
+
+Each reset enters a two-flop synchronizer of its own clock and is held inside for 16 further cycles after the
+synchronized release. Every register has a synchronous reset or none, so each clock must run while its reset is low, and
+each reset must be held low for at least 16 cycles of its own clock. The first transfer can be accepted 19 cycles after
+the reset pin rises. The slices leave reset one ``clk`` cycle after the top's main domain, through a register beside
+each slice. The constraints bound each reset pin to its synchronizer's first stage within 943 ps and check no hold
+there.
+
+The interface defines a reset of either domain alone, so no release order is required. A reset of ``clk`` alone keeps
+the APB registers, and the main domain takes the configuration again after the release. A reset of ``pclk`` alone
+returns the registers to their defaults, which stop intake and rendering at the next frame boundary, and leaves the main
+domain and the mesh SRAMs untouched. While a domain is in reset its ports accept no transfer, as the interface document,
+section "Clocks and resets", lists.
+
+Modes and scan
+--------------
+
+The block has two modes. In ``func``, ``scan_en`` is held at 0. In ``shift``, ``scan_en`` is held at 1 and both clocks
+run at 100 MHz. Scan is entered by setting ``scan_en`` to 1 with the clocks at 100 MHz or slower. There is no other test
+pin. ``scan_en`` is also the test enable of every clock gate, so every register sees its clock during shift. Every
+register is a scan register (``SDFH``), and since each stores its scan input and drives ``QN``, a value shifted through
+a chain arrives inverted once for every flop.
+
+There are 17 chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chain ``n`` of 0 to 15 runs through the top's
+``clk`` registers, chain ``n mod 4`` of slice ``n / 4`` and one last top register in a fence of its own in the south
+strip, beside ``scan_out[n]``. Chain 16 holds the ``pclk`` registers. The lengths are those of the scan shift
+simulation of the final netlists, which passed on every chain (r76, ``make scan-top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ``scan_in`` x, um
+     - ``scan_out`` x, um
+     - clock
+     - slice chain
+     - flops
+     - output inverted
+   * - 0
+     - 403.884
+     - 253.836
+     - ``clk``
+     - ``u_slice0`` 0
+     - 3,578
+     - no
+   * - 1
+     - 403.596
+     - 241.068
+     - ``clk``
+     - ``u_slice0`` 1
+     - 3,578
+     - no
+   * - 2
+     - 406.092
+     - 177.324
+     - ``clk``
+     - ``u_slice0`` 2
+     - 3,578
+     - no
+   * - 3
+     - 400.524
+     - 168.876
+     - ``clk``
+     - ``u_slice0`` 3
+     - 3,579
+     - yes
+   * - 4
+     - 403.692
+     - 211.596
+     - ``clk``
+     - ``u_slice1`` 0
+     - 3,578
+     - no
+   * - 5
+     - 410.988
+     - 371.244
+     - ``clk``
+     - ``u_slice1`` 1
+     - 3,578
+     - no
+   * - 6
+     - 399.18
+     - 373.548
+     - ``clk``
+     - ``u_slice1`` 2
+     - 3,578
+     - no
+   * - 7
+     - 405.516
+     - 370.188
+     - ``clk``
+     - ``u_slice1`` 3
+     - 3,578
+     - no
+   * - 8
+     - 404.268
+     - 288.78
+     - ``clk``
+     - ``u_slice2`` 0
+     - 3,577
+     - yes
+   * - 9
+     - 403.212
+     - 287.34
+     - ``clk``
+     - ``u_slice2`` 1
+     - 3,578
+     - no
+   * - 10
+     - 408.876
+     - 279.276
+     - ``clk``
+     - ``u_slice2`` 2
+     - 3,572
+     - no
+   * - 11
+     - 404.748
+     - 282.06
+     - ``clk``
+     - ``u_slice2`` 3
+     - 3,579
+     - yes
+   * - 12
+     - 401.388
+     - 365.196
+     - ``clk``
+     - ``u_slice3`` 0
+     - 3,578
+     - no
+   * - 13
+     - 403.308
+     - 374.988
+     - ``clk``
+     - ``u_slice3`` 1
+     - 3,576
+     - no
+   * - 14
+     - 280.716
+     - 381.132
+     - ``clk``
+     - ``u_slice3`` 2
+     - 3,577
+     - yes
+   * - 15
+     - 398.988
+     - 379.5
+     - ``clk``
+     - ``u_slice3`` 3
+     - 3,572
+     - no
+   * - 16
+     - 229.164
+     - 180.972
+     - ``pclk``
+     -
+     - 857
+     - yes
+
+The slice's chains hold 2,879, 2,879, 2,879 and 2,880 flops. The chains were stitched by location in the layout, so
+their lengths and order can change with any later layout. The simulation checks each chain's length and polarity in
+shift alone. Capture with ``scan_en`` at 0 has not been simulated, and no test patterns have been generated.
+
+Note that ``scan_en`` is held constant by case analysis in both modes of the constraints, so no path from it is timed.
+The layout flow gives it a buffer tree, but the time it takes to settle at every register when it changes between shift
+and capture is not established.
+
+Interface timing
+----------------
+
+Every input is driven as by a ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. The budgets below are the SoC's share
+of each path outside the block, counted from the mean clock arrival at the block's registers, with a minimum of 0 on
+every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block, ``func``
+     - outside the block, ``shift``
+   * - ``cam0_*``, ``cam1_*``
+     - ``clk``
+     - 380 ps
+     - 5 ns
+   * - ``disp0_*``, ``disp1_*``
+     - ``clk``
+     - 425 ps
+     - 5 ns
+   * - ``m_axi_*``
+     - ``clk``
+     - 500 ps
+     - 5 ns
+   * - ``apb_*``
+     - ``pclk``
+     - 5 ns
+     - 5 ns
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - 500 ps
+     - 5 ns
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``pclk``
+     - 500 ps
+     - 5 ns
+
+``rst_n`` and ``presetn`` are asynchronous and have no budget (see "Resets"). With these budgets, sign-off's worst slack
+over the whole top is +8.3 ps of setup and +16.4 ps of hold, and that of the flat assembly of the top and its four
+slices +0.9 ps at SS and +8.8 ps at FF (r76).
+
+DRAM port
+---------
+
+``m_axi_`` is an AXI4 master with 256-bit data, 40-bit addresses and 4-bit IDs. The SoC's interconnect must accept the
+following behaviour (interface document, sections "DRAM port" and "DRAM layout"):
+
+* Every burst is INCR with 32-byte beats, at most 16 beats long and with every strobe set, and never crosses a 4 KB
+  boundary.
+* Writes use ID 0, with at most 8 bursts outstanding. Write data follows the order of the write addresses, and the data
+  of a burst may start before its address is accepted.
+* Reads carry ``ARID = {slice[1:0], level[1:0]}``, where level 3 is a mesh row. Bursts of different IDs may return in
+  any order and interleave their beats, but the bursts of one ID must return in order. A slice has at most 64 beats
+  outstanding at each level.
+* ``m_axi_rready`` is high whenever the main domain is out of reset, so the block never holds back read data.
+* A read response of SLVERR or DECERR is passed on with its data. The slice that asked for it renders from that data
+  and sets the eye's read-error flag in ``ERR``. A write response other than OKAY sets the write-error flag. Only bit 1
+  of ``m_axi_rresp`` is read, and ``m_axi_bid`` is not read.
+* Lock, cache, protection and QoS are constant (``0``, ``4'b0011``, ``3'b000``, ``0``).
+* A reset of the main domain abandons every transaction in flight, so the interconnect must be reset by the same
+  ``rst_n``.
+
+Each eye has three frame buffers, whose base addresses (``BUF_BASE``) hold address bits 39:12 and are therefore aligned
+to 4 KB. A buffer holds level 0 at offset 0 (row pitch 8,192 bytes), level 1 at 16 MB (4,096 bytes) and level 2 at
+20 MB (2,048 bytes), whatever the configured image size, so each buffer spans 21 MB. Software must keep the camera's
+buffer apart from those being displayed, which the block does not check.
+
+APB port
+--------
+
+``apb_`` is an APB4 slave on ``pclk`` with a 12-bit address. Every access completes in its first access cycle, except a
+write of ``MESH_DATA3``, which commits a mesh word and holds ``apb_pready`` low until the main domain has acknowledged
+it. An access to an unmapped or unaligned address reads 0, completes with ``apb_pslverr`` and has no effect. Write
+strobes are ignored, so every write updates the whole register, and a write to a read-only register completes without
+error and has no effect. A mesh commit completes with ``apb_pslverr`` and no effect while the main domain is in reset or
+the eye's ``MESH_READY`` is clear. ``apb_pready`` is low while the APB side is in reset. The register map is in the
+interface document, section "Register map".
+
+Camera and display streams
+--------------------------
+
+The camera ports are AXI4-Stream slaves on ``clk``. The first beat of a frame waits with ``camN_tready`` low until every
+write of the previous frame has its response, so the blanking between camera frames must cover the DRAM write latency.
+On lines that complete a level-1 output line the port takes at most four beats in any five cycles. The display ports
+are AXI4-Stream masters that never withdraw ``dispN_tvalid`` before the beat is taken, and back-pressure on one eye
+stalls only that eye.
+
+Slice port budgets
+------------------
+
+Each slice input is launched, and each output captured, by a register of the top, which the budgets give 40% of the
+period outside the slice (plan, section "Slice port budgets"). The table ``doc/slice_port_budgets.csv`` (``make
+port-budgets``) gives, for every slice port group in both modes, its input or output delay, the share of the period,
+the top's register stage on the other side and where it stands, and the worst flat slack through the slices' pins of
+that group, setup at SS and hold at FF.
+
+In r76 no path through a timed group fails. The least setup slack at SS in ``func`` is +88.1 ps
+into the display merges from the pixel outputs, and the least hold slack at FF is +38.7 ps from the status outputs into
+the frame controllers. Three groups have no timed path. The clock pin carries none, ``slice_id`` is tied by tie cells
+beside each slice, and ``scan_en`` is held constant by case analysis in both modes.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - total, workload run (``test=workload,seed=1``, 20.8 us), ``func`` at TT
+     - 422 mW (8,790 nJ)
+     - r76
+   * - each slice, from its own workload run
+     - 80.2 mW, of which 59.6 mW in its eight SRAMs
+     - r76
+   * - the top's 40 SRAMs together, slices' included
+     - about 318 mW (the top's eight SRAMs about 79.5 mW)
+     - r76, derived from sign-off's macro power
+   * - the top's own cells
+     - about 22 mW
+     - r76, derived
+
+The power is given at TT alone, and no peak current or power at SS or FF has been analysed.
+
+Estimates
+---------
+
+The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram7_2048x39`` models, which have abstract layouts and a
+Liberty view at TT alone. The following figures rest on them and are estimates until real memories replace them:
+
+* every timing figure on a path into or out of an SRAM, at SS and FF alike. The typical view takes twice the derate of
+  the cells (10%), and the fast corner of the layout flow and of the flat assembly reads a renamed copy of it. In r76
+  the flat assembly's paths into the SRAMs have +222.2 ps of setup at SS and +16.5 ps of hold at FF, and those out of
+  them +114.1 ps and +165.2 ps.
+* the hold into the SRAMs, which is met against the model's hold requirement by clocking their clock pins ahead of
+  their input registers, by 27 to 29 ps at FF in the slice (plan, "Slice clock tree as built").
+* about three quarters of the 422 mW, which is SRAM power from the models, and the static drop, which follows from it.
+* the outline and every size derived from it, since the SRAM abstracts (16.72 x 84 um and 20.33 x 166.6 um) set the
+  slice's width, the west region and the SRAM rows.
+
+The power and the drop are also figures of TT alone.
+
+Open
+----
+
+* The top is not signed off (``SIGNOFF OPEN fpb_top``, r76). Two items stay open in ``signoff/pending``: seven pins of
+  the fill broadcast reach 353 ps of data slew at SS against the Liberty limit of 320 ps, and the north strip's AXI port
+  registers are clocked up to 51.4 ps before the port registers' mean at SS, against 47.2 ps.
+* The plain channel will hold repeaters and clock buffers, so the floorplan, clock tree, timing, drop and power figures
+  of these notes will be replaced by those of a later run.
+* The AXI read inputs into the arbiter and each chain's hop from ``scan_in`` across the south plain channel close with
+  windows of a few ps between setup at SS and hold at FF.
+* ``scan_en`` is not timed, capture is not simulated and no test patterns exist (see "Modes and scan").
+* Sign-off's DRC check ran on 682 of the die's 3,408 windows (r76).
+* The final DEF lacks the keep-out's obstructions on M1 to M6 (see "Keep-out").
+* The SoC's bumps must match the feed points of "Supply", and its monitor the keep-out.
+* The SRAMs are models, and every figure of "Estimates" changes with real memories.
+
+Updating the figures
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - source in the build of a run
+   * - outline, slice placements, pins, keep-out, fences
+     - ``build/fpb_top/final/fpb_top.def``
+   * - bumps and feed points
+     - ``build/fpb_top/place/power_sources.tsv`` and ``signoff/fpb_top.power.toml`` (``make power-sources``)
+   * - insertion delay, skew, slice pin spread
+     - ``build/fpb_top/flat/targets.txt`` (``make clock-targets``) and ``doc/clock_insertion.csv`` (``make
+       insertion-sheet``)
+   * - flat setup and hold
+     - ``build/fpb_top/flat/timing.txt`` (``make flat-timing``)
+   * - slice port budgets
+     - ``doc/slice_port_budgets.csv`` (``make port-budgets BUDGET_RUN=rNN``)
+   * - chains and their lengths
+     - ``build/fpb_top/place/scan_chains.txt`` and the log of ``make scan-top``
+   * - sign-off slack, clock latency, power, drop, DRC windows
+     - ``build/signoff/fpb_top/report.json`` and ``build/signoff/fpb_slice/report.json``
