@@ -327,6 +327,24 @@ def piece_size(levels, mesh, level, y, x_start, wb):
     return 0
 
 
+def pieces(levels, mesh, level, y, x_start, wb):
+    """Pieces (first pixel, size) of a chunk at a level, in the order in which they are fetched.
+
+    A piece whose footprint does not fit a slot is halved, down to 16 pixels. The next piece starts where the last one
+    ended, as large as the alignment of its start allows.
+    """
+    result = []
+    first = 0
+    while first < CHUNK_PIXELS:
+        size = CHUNK_PIXELS if first == 0 else first & -first
+        while size > MIN_PIECE_PIXELS and not slot_fits(
+                footprint(levels, mesh, level, y, x_start + first, x_start + first + size, wb), level):
+            size //= 2
+        result.append((first, size))
+        first += size
+    return result
+
+
 def check_footprints(levels, mesh, cfg, wb):
     """Piece sizes of every chunk of an eye at each level, and the level-0 rows whose run is split at group 128."""
     sizes = {}
@@ -370,11 +388,13 @@ def eye_config(params, eye):
 
 
 def case_levels(case, prefix, params):
-    width, height = params[0], params[1]
+    width, height, first_row = params[0], params[1], params[14]
     levels = []
     for level in range(LEVELS):
         pixels = read_hex(case / f"{prefix}_l{level}.hex")
-        levels.append(Level(width >> level, height >> level, pixels))
+        # rows above the stored window are never sampled, and zeros stand in for them
+        missing = [0] * ((first_row >> level) * (width >> level))
+        levels.append(Level(width >> level, height >> level, missing + pixels))
     return levels
 
 
@@ -414,12 +434,16 @@ def command_check(args):
     for eye in range(2):
         camera = read_hex(case / f"cam{eye}.hex")
         frame_pixels = params[0] * params[1]
-        last = camera[(params[13] - 1) * frame_pixels:params[13] * frame_pixels]
-        built = pyramid(last, params[0], params[1])
-        for level in range(LEVELS):
-            if built[level].pixels != read_hex(case / f"pyr{eye}_l{level}.hex"):
-                print(f"{case.name}: pyr{eye}_l{level} differs from the model")
-                failures += 1
+        if len(camera) != params[13] * frame_pixels:
+            print(f"{case.name}: cam{eye} holds {len(camera)} pixels, not {params[13]} frames")
+            failures += 1
+        if params[13] > 0:
+            last = camera[(params[13] - 1) * frame_pixels:params[13] * frame_pixels]
+            built = pyramid(last, params[0], params[1])
+            for level in range(LEVELS):
+                if built[level].pixels != read_hex(case / f"pyr{eye}_l{level}.hex"):
+                    print(f"{case.name}: pyr{eye}_l{level} differs from the model")
+                    failures += 1
 
         for frame in frames_of(case):
             _, levels, mesh, cfg, expected = case_eye(case, eye, frame)

@@ -2,7 +2,7 @@ import argparse
 import math
 import sys
 import time
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 from pathlib import Path
 
 import fpb_model as model
@@ -152,6 +152,15 @@ def affine_mapping(scale_u, scale_v, shift_u=0.0, shift_v=0.0):
     return lambda x, y: (x * scale_u + shift_u, y * scale_v + shift_v)
 
 
+def zigzag_mapping(scale_u, shift_u, scale_v, shift_v, climb, phase):
+    """Rows that climb and fall by climb source rows across alternate mesh cells."""
+    def mapping(x, y):
+        rise = climb * (((x // 128) + phase) % 2)
+        return x * scale_u + shift_u, y * scale_v + shift_v + rise
+
+    return mapping
+
+
 def mesh_geometry(mesh, width, height):
     """Largest source step between neighbouring display pixels, in level-0 pixels, and largest row tilt in degrees."""
     unit = 1 << model.FRACTION_BITS
@@ -197,6 +206,8 @@ class Case:
     magnifying: bool = True
     max_tilt: float = 5.0
     expect_split_128: bool = False
+    source_row: int = 0
+    expect: dict = field(default_factory=dict)
 
 
 def workload_cases():
@@ -293,6 +304,37 @@ def workload_cases():
         expect_split_128=True,
     ))
 
+    cases.append(Case(
+        name="steep",
+        cam=(128, 64),
+        disp=(1280, 8),
+        mappings=(zigzag_mapping(0.09, 4.0, 0.5, 12.0, 40.0, 0),
+                  zigzag_mapping(0.088, 6.0, 0.3, 14.0, 29.5, 1)),
+        frames=[Frame(gaze=((600, 4), (960, 4)), source_seeds=(901, 902))],
+        radius0=200,
+        inner0=100,
+        radius1=400,
+        inner1=200,
+        cam_frames=0,
+        max_tilt=75.0,
+        expect={0: {"chunk": 4, "late_splits": 1},
+                3: {"chunk": 4, "late_splits": 1, "slot_end": 1, "parity_turns": 1}},
+    ))
+
+    cases.append(Case(
+        name="tall",
+        cam=(32, 2048),
+        disp=(256, 8),
+        mappings=(affine_mapping(0.12, 1.0, 0.5, 2040.0),
+                  lens_mapping(256, 8, (16.0, 2044.0), 0.115, 1.25, tilt=3.0)),
+        frames=[Frame(gaze=((128, 4), (64, 2)), source_seeds=(1001, 1002))],
+        cam_frames=0,
+        magnifying=False,
+        source_row=1984,
+        expect={0: {"row": 512, "bottom": 2}, 1: {"row": 512, "bottom": 2}, 2: {"row": 512, "bottom": 2},
+                3: {"bottom": 2}},
+    ))
+
     return cases
 
 
@@ -322,7 +364,7 @@ def params_words(case, frame, wb):
         raise ValueError(f"{case.name}: a scale does not fit 16 bits")
     (g0x, g0y), (g1x, g1y) = frame.gaze
     return [case.cam[0], case.cam[1], case.disp[0], case.disp[1], g0x, g0y, g1x, g1y,
-            case.radius0, case.radius1, scale0, scale1, wb, case.cam_frames, 0, 0]
+            case.radius0, case.radius1, scale0, scale1, wb, case.cam_frames, case.source_row, 0]
 
 
 def write_hex(path, case, values, digits):
@@ -356,6 +398,70 @@ def check_chunks(case, eye, levels, mesh, cfg, wb):
     return min(sizes.values()), len(split_rows)
 
 
+def slice_reach(levels, mesh, cfg, wb):
+    """The figures of one frame of each slice of an eye, as the model's README names them."""
+    chunks = cfg.disp_width // model.CHUNK_PIXELS // 2
+    result = []
+    for half in range(2):
+        facts = {"chunk": -1, "late_splits": 0, "slot_end": 0, "parity_turns": 0, "row": -1, "bottom": 0}
+        parities = []
+        count = 0
+        for y in range(cfg.disp_height):
+            for index in range(chunks):
+                chunk = half * chunks + index
+                if not model.gaze_chunk(y, chunk, cfg.gaze, cfg.radius0):
+                    continue
+                facts["chunk"] = max(facts["chunk"], index)
+                x_start = chunk * model.CHUNK_PIXELS
+                run_first = index == 0 or not model.gaze_chunk(y, chunk - 1, cfg.gaze, cfg.radius0)
+                for first, size in model.pieces(levels, mesh, 0, y, x_start, wb):
+                    count += 1
+                    whole = model.CHUNK_PIXELS if first == 0 else first & -first
+                    if size < whole and (first > 0 or not run_first):
+                        facts["late_splits"] += 1
+                    rows = model.footprint(levels, mesh, 0, y, x_start + first, x_start + first + size, wb)
+                    facts["row"] = max([facts["row"], *rows])
+                    parities.extend(row & 1 for row, _, _ in model.requests(rows, 0))
+        facts["slot_end"] = count % 4
+        facts["parity_turns"] = sum(parities[k] != parities[k + 16] for k in range(len(parities) - 16))
+
+        # coarse rows below the image
+        x_start = half * chunks * model.CHUNK_PIXELS
+        x_end = x_start + chunks * model.CHUNK_PIXELS
+        for level in (1, 2):
+            height = levels[level].height
+            for y in range(cfg.disp_height):
+                positions = model.sample_positions(level, y, x_start, x_end)
+                if any(split_row(mesh, x, row, level, wb) + 1 >= height for x, row in positions):
+                    facts["bottom"] += 1
+                    break
+        result.append(facts)
+    return result
+
+
+def split_row(mesh, x, y, level, wb):
+    return model.split_coordinate(model.level_coordinate(model.mesh_coordinate(mesh, x, y)[1], level, wb), wb)[0]
+
+
+def check_reach(case, eye, reach):
+    for half, facts in enumerate(reach):
+        for key, least in case.expect.get(2 * eye + half, {}).items():
+            if facts[key] < least:
+                raise ValueError(f"{case.name} slice {2 * eye + half}: {key} {facts[key]}, the case needs {least}")
+
+
+def check_window(case, eye, levels, mesh, cfg, wb):
+    """Every sample's upper neighbour row lies in the stored rows of the source."""
+    if case.source_row == 0:
+        return
+    for level in range(model.LEVELS):
+        first = case.source_row >> level
+        for y in range(cfg.disp_height + 1):
+            for x in range(cfg.disp_width + 1):
+                if split_row(mesh, x, y, level, wb) < first:
+                    raise ValueError(f"{case.name} eye {eye}: ({x}, {y}) samples level {level} above row {first}")
+
+
 def generate(case, out_dir, wb):
     started = time.time()
     folder = out_dir / case.name
@@ -367,13 +473,17 @@ def generate(case, out_dir, wb):
         suffix = "" if index == 0 else f"_f{index}"
         write_hex(folder / f"params{suffix}.hex", case, params_words(case, frame, wb), 8)
 
+    if case.source_row % 4 or not 0 <= case.source_row < height:
+        raise ValueError(f"{case.name}: the source window starts at row {case.source_row}")
+
     for eye in range(2):
         camera = []
         for k in range(case.cam_frames):
             camera.extend(natural_image(width, height, case.cam_seed + 1000 * eye + k))
         write_hex(folder / f"cam{eye}.hex", case, camera, 8)
-        for level, pixels in enumerate(model.pyramid(camera[-width * height:], width, height)):
-            write_hex(folder / f"pyr{eye}_l{level}.hex", case, pixels.pixels, 8)
+        if camera:
+            for level, pixels in enumerate(model.pyramid(camera[-width * height:], width, height)):
+                write_hex(folder / f"pyr{eye}_l{level}.hex", case, pixels.pixels, 8)
 
         mesh = build_mesh(case.mappings[eye])
         write_hex(folder / f"mesh{eye}.hex", case, model.mesh_to_words(mesh), 32)
@@ -384,13 +494,19 @@ def generate(case, out_dir, wb):
             suffix = "" if index == 0 else f"_f{index}"
             levels = model.pyramid(source_image(case, frame.source_seeds[eye]), width, height)
             for level in range(model.LEVELS):
-                write_hex(folder / f"{source_name}_l{level}.hex", case, levels[level].pixels, 8)
+                stored = levels[level].pixels[(case.source_row >> level) * (width >> level):]
+                write_hex(folder / f"{source_name}_l{level}.hex", case, stored, 8)
             cfg = eye_config(case, frame, eye, wb)
             piece, split_rows = check_chunks(case, eye, levels, mesh, cfg, wb)
+            check_window(case, eye, levels, mesh, cfg, wb)
+            reach = slice_reach(levels, mesh, cfg, wb)
+            check_reach(case, eye, reach)
             display = model.render_eye(levels, mesh, cfg, wb)
             write_hex(folder / f"disp{eye}{suffix}.hex", case, display, 8)
             summary.append(f"eye {eye} frame {index}: step {step:.3f} tilt {tilt:.2f} piece {piece}"
                            + (f" split-128 rows {split_rows}" if split_rows else ""))
+            for half, facts in enumerate(reach):
+                summary.append(f"  slice {2 * eye + half}: " + " ".join(f"{k} {v}" for k, v in facts.items()))
 
     print(f"{case.name}: camera {width} x {height} x {case.cam_frames}, display {case.disp[0]} x {case.disp[1]}, "
           f"{time.time() - started:.1f} s")

@@ -184,9 +184,28 @@ class FootprintTest(unittest.TestCase):
         self.assertEqual(model.piece_size(levels, identity_mesh(), 1, 0, 0, 6), 128)
 
 
+class PieceTest(unittest.TestCase):
+    def setUp(self):
+        self.levels = [model.Level(256 >> level, 64 >> level, None) for level in range(3)]
+
+    def test_identity_chunk_is_one_piece(self):
+        self.assertEqual(model.pieces(self.levels, identity_mesh(), 0, 0, 0, 6), [(0, 128)])
+
+    def test_steep_cells_are_halved(self):
+        # rows climb 40 source rows across cell 0 and fall 20 across cell 1; a slot holds 16 rows, so cell 0 takes
+        # pieces of 32 pixels (10 rows and the neighbour) and cell 1 pieces of 64
+        climbs = [0, 40, 20] + [20] * 29
+        mesh = [[(raw(i * 64), raw(climbs[i] + 128 * j)) for i in range(32)] for j in range(32)]
+        self.assertEqual(model.pieces(self.levels, mesh, 0, 0, 0, 6), [(0, 32), (32, 32), (64, 32), (96, 32)])
+        self.assertEqual(model.pieces(self.levels, mesh, 0, 0, 128, 6), [(0, 64), (64, 64)])
+
+
 class CaseTest(unittest.TestCase):
     def test_small_case_is_current(self):
         self.assertEqual(model.main(["check", str(CASES / "small")]), 0)
+
+    def test_case_with_a_source_window_is_current(self):
+        self.assertEqual(model.main(["check", str(CASES / "tall")]), 0)
 
     def test_package_weight_bits(self):
         self.assertIn(model.read_weight_bits(), range(5, 9))

@@ -44,6 +44,7 @@ module fpb_tb;
   localparam int P_SCALE1 = 11;
   localparam int P_WEIGHT_BITS = 12;
   localparam int P_CAM_FRAMES = 13;
+  localparam int P_SOURCE_ROW = 14;
 
   localparam logic [39:0] LEVEL_OFFSET [3] = '{40'h0, 40'h100_0000, 40'h140_0000};
   localparam int LEVEL_PITCH [3] = '{8192, 4096, 2048};
@@ -436,18 +437,22 @@ module fpb_tb;
     return int'(params[P_CAM_HEIGHT]) >> level;
   endfunction
 
-  // source pyramid into a buffer
+  // source pyramid into a buffer; a case may store only the rows from P_SOURCE_ROW down, so that a read of any row
+  // above them is a read of an unloaded address
   task automatic load_pyramid(input int eye, input int buffer, input string prefix);
     logic [31:0] image [int];
+    int first_row;
     for (int level = 0; level < 3; level++) begin
       image.delete();
       $readmemh(case_file($sformatf("%s_l%0d.hex", prefix, level)), image);
-      if (image.size() != level_width(level) * level_height(level)) begin
+      first_row = int'(params[P_SOURCE_ROW]) >> level;
+      if (image.size() != level_width(level) * (level_height(level) - first_row)) begin
         report($sformatf("%s_l%0d.hex holds %0d pixels", prefix, level, image.size()));
       end
-      for (int row = 0; row < level_height(level); row++) begin
+      for (int row = first_row; row < level_height(level); row++) begin
         for (int column = 0; column < level_width(level); column++) begin
-          u_dram.poke_pixel(pixel_address(eye, buffer, level, row, column), image[row * level_width(level) + column]);
+          u_dram.poke_pixel(pixel_address(eye, buffer, level, row, column),
+                            image[(row - first_row) * level_width(level) + column]);
         end
       end
     end
@@ -530,6 +535,11 @@ module fpb_tb;
     return {4'h0, 12'(height), 4'h0, 12'(width)};
   endfunction
 
+  // a camera size field of 0 stands for 2048
+  function automatic logic [31:0] cam_size_word(input int width, input int height);
+    return size_word(width == 2048 ? 0 : width, height == 2048 ? 0 : height);
+  endfunction
+
   function automatic logic [31:0] gaze_word(input int frame_base, input int eye);
     return {4'h0, 12'(params[frame_base + P_GAZE + 2 * eye + 1]), 4'h0, 12'(params[frame_base + P_GAZE + 2 * eye])};
   endfunction
@@ -543,7 +553,7 @@ module fpb_tb;
 
   // registers of a case
   task automatic write_case_registers();
-    u_apb.write(CAM_SIZE, size_word(params[P_CAM_WIDTH], params[P_CAM_HEIGHT]));
+    u_apb.write(CAM_SIZE, cam_size_word(params[P_CAM_WIDTH], params[P_CAM_HEIGHT]));
     u_apb.write(DISP_SIZE, size_word(params[P_DISP_WIDTH], params[P_DISP_HEIGHT]));
     u_apb.write(GAZE0, gaze_word(0, case_eye(0)));
     u_apb.write(GAZE1, gaze_word(0, case_eye(1)));
@@ -559,7 +569,7 @@ module fpb_tb;
 
   task automatic compare_case_registers();
     u_apb.check(CTRL, ctrl_value);
-    u_apb.check(CAM_SIZE, size_word(params[P_CAM_WIDTH], params[P_CAM_HEIGHT]));
+    u_apb.check(CAM_SIZE, cam_size_word(params[P_CAM_WIDTH], params[P_CAM_HEIGHT]));
     u_apb.check(DISP_SIZE, size_word(params[P_DISP_WIDTH], params[P_DISP_HEIGHT]));
     u_apb.check(GAZE0, gaze_word(0, case_eye(0)));
     u_apb.check(GAZE1, gaze_word(0, case_eye(1)));
@@ -953,6 +963,29 @@ module fpb_tb;
     u_apb.check(ERR, 32'h0);
     u_apb.check(BUF_ACTIVE, buf_sel_value);
     print_figures(figures);
+  endtask
+
+  // a case without camera frames, rendered after a new power-on
+  task automatic render_case(input string name, input int display_frames);
+    int frames0;
+    int frames1;
+    swap_eyes = 0;
+    start_case(name, 1, 0);
+    frames0 = u_disp0.frames_done;
+    frames1 = u_disp1.frames_done;
+    expect_display_frames(display_frames);
+
+    phase = $sformatf("rendering case %s", name);
+    write_ctrl(REND0_EN | REND1_EN);
+    wait_config();
+    wait_mid_frame(frames0 + display_frames - 1, frames1 + display_frames - 1, 32);
+    write_ctrl(32'h0);
+    wait_frames(frames0 + display_frames, frames1 + display_frames);
+    wait_rendering_idle();
+
+    phase = $sformatf("final checks of case %s", name);
+    check_frames(0, 0, display_frames, display_frames);
+    u_apb.check(ERR, 32'h0);
   endtask
 
   // display 0 held off for a while, which must stall eye 0 alone
@@ -1450,6 +1483,7 @@ module fpb_tb;
       "tilt5": begin
         watchdog_ns = 200000;
         stream_case("tilt5", 2, 1, 1);
+        render_case("steep", 2);
       end
       "ramp", "gaze_edge": begin
         watchdog_ns = 200000;
@@ -1459,6 +1493,7 @@ module fpb_tb;
         watchdog_ns = 200000;
         swap_eyes = 1;
         stream_case(test_name, 1, 1);
+        render_case("tall", 1);
       end
       "bursts": begin
         watchdog_ns = 200000;
