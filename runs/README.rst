@@ -630,3 +630,13 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - 0
      - slice 8,589; top 8,705
      - ``r61_top_closure_trials.rst``
+   * - r81
+     - both
+     - ``3338e41``, the cases ``steep`` and ``tall``
+     - bench, mutants and coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r81_mutant_cases.rst``
