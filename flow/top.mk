@@ -65,11 +65,12 @@ TOP_CONFIG := flow/fpb_top/config.mk
 TOP_STAGE_INPUTS_1_synth := $(TOP_NETLIST) $(SLICE_VIEWS) $(wildcard constraints/fpb_top.*.sdc)
 TOP_STAGE_INPUTS_2_1_floorplan := $(TOP_CONFIG) flow/asap7.mk flow/fpb_top/floorplan.tcl flow/scripts/scan_swap.tcl
 TOP_STAGE_INPUTS_2_2_floorplan_macro := flow/fpb_top/keepout.tcl flow/fpb_top/macros.tcl flow/fpb_top/fences.tcl
-TOP_STAGE_INPUTS_2_3_floorplan_tapcell := flow/scripts/tapcell.tcl
+TOP_STAGE_INPUTS_2_3_floorplan_tapcell := flow/fpb_top/tapcell.tcl
 TOP_STAGE_INPUTS_2_4_floorplan_pdn := flow/fpb_top/pdn.tcl flow/fpb_top/bumps.tcl
 TOP_STAGE_INPUTS_3_1_place_gp_skip_io := flow/scripts/scan_stitch.tcl flow/fpb_top/scan_tails.tcl
 TOP_STAGE_INPUTS_3_2_place_iop := flow/fpb_top/pins.tcl
-TOP_STAGE_INPUTS_3_3_place_gp := flow/fpb_top/port_buffers.tcl flow/fpb_top/port_buffers_free.tcl
+TOP_STAGE_INPUTS_3_3_place_gp := flow/fpb_top/port_buffers.tcl flow/fpb_top/port_buffers_free.tcl \
+  flow/fpb_top/place_post.tcl flow/fpb_top/channel_repeaters.tcl
 TOP_STAGE_INPUTS_3_5_place_dp := flow/fpb_top/repair.tcl
 TOP_STAGES := $(patsubst TOP_STAGE_INPUTS_%,%,$(filter TOP_STAGE_INPUTS_%,$(.VARIABLES)))
 TOP_STAGE_FILES := $(sort $(foreach stage,$(TOP_STAGES),$(TOP_STAGE_INPUTS_$(stage))))

@@ -12,7 +12,6 @@ SLICE_CLOCK_REPORT := $(SLICE_FINAL)/report.txt
 # tree also follows the slice's insertion delay, to which it balances the top's own sinks.
 TOP_BACK_INPUTS_4_1_cts := $(TOP_BACK_CONFIG) $(NET_LAYERS_HOOK) flow/fpb_slice/parasitics.tcl flow/fpb_top/clock_trunk.tcl \
   flow/fpb_top/cts_post.tcl $(SLICE_CLOCK_REPORT)
-TOP_BACK_INPUTS_5_1_grt := flow/fpb_top/channel_drivers.tcl flow/fpb_top/channel_nets.tcl
 TOP_BACK_INPUTS_5_2_route := $(ROUTED_REPAIR_HOOK) $(TOP_BACK_CONFIG) flow/fpb_top/route_post.tcl flow/scripts/via_resistance.tcl \
   flow/fpb_top/grid_vias.tcl
 TOP_BACK_INPUTS_6_1_merge := flow/fpb_top/final_rc.tcl
@@ -43,7 +42,7 @@ $(TOP_CTS)/fpb_top.def: $(TOP_PLACE)/fpb_top.def $(TOP_WORK)/back_stamps/4_1_cts
 # global route, judged by its overflow and timing before the detailed route
 route-top: $(TOP_ROUTE)/fpb_top.def
 
-$(TOP_ROUTE)/global.txt: $(TOP_CTS)/fpb_top.def $(TOP_WORK)/back_stamps/5_1_grt
+$(TOP_ROUTE)/global.txt: $(TOP_CTS)/fpb_top.def
 	$(ORFS_TOP_BACK) grt
 	mkdir -p $(@D)
 	grep -E -A12 'Final congestion report' $(TOP_WORK)/logs/asap7/fpb_top/base/5_1_grt.log > $@

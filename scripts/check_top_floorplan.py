@@ -18,6 +18,11 @@ PIN_SIDES = [
     (re.compile(r"disp1_"), "east, south half"),
     (re.compile(r"(clk|rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$"), "south"),
 ]
+CHANNEL_CELLS = [
+    (re.compile(r"(BUF|INV)\w*_ASAP7_75t_[RLS]L?$"), "buffer"),
+    (re.compile(r"TAPCELL\w*_ASAP7_75t_[RLS]L?$"), "tap"),
+    (re.compile(r"(FILLER|DECAP)\w*_ASAP7_75t_[RLS]L?$"), "fill"),
+]
 ROUTE_STARTS = ("ROUTED", "FIXED", "COVER", "NEW")
 ROUTE_WORDS = {"+", "SHAPE", "STRIPE", "FOLLOWPIN", "RING", "PADRING", "BLOCKRING", "COREWIRE", "BLOCKWIRE",
                "IOWIRE", "FILLWIRE", "DRCFILL", "BLOCKAGEWIRE", "USE", "POWER", "GROUND", "SIGNAL", "CLOCK",
@@ -237,22 +242,39 @@ def check_macros(check, design, masters, site):
     return slices
 
 
-def check_channel(check, design, masters, slices, settings, placement_blockages):
+def check_channel(check, design, masters, slices, settings, site):
+    """The plain channel holds only repeaters, clock buffers, taps and fill, on rows that have their own taps."""
     units = design["units"]
     north_west, north_east, south_west, south_east = slices
     limit = float(settings["CHANNEL_UM"]) * units
+    row_height = round(site[1] * units)
+    found = {}
     for channel in ((north_west[2], north_west[1], north_east[0], north_west[3]),
                     (south_west[2], south_west[1], south_east[0], south_west[3])):
         width = channel[2] - channel[0]
         check.expect(0 < width <= limit, "the channel is %.3f um wide, more than %s um" % (width / units,
                                                                                          settings["CHANNEL_UM"]))
-        check.expect(any(inside(channel, box) for box in placement_blockages), "the channel has no placement blockage")
-        crowd = [name for name, component in design["components"].items()
-                 if overlap(component_box(component, masters, units), channel)]
-        check.expect(not crowd, "%d cells stand in the channel, such as %s" % (len(crowd), crowd[:3]))
+        taps = []
+        for name, component in design["components"].items():
+            box = component_box(component, masters, units)
+            if not overlap(box, channel):
+                continue
+            kind = next((kind for pattern, kind in CHANNEL_CELLS if pattern.match(component["master"])), None)
+            check.expect(kind is not None, "%s (%s) stands in the channel, which holds no logic or registers"
+                         % (name, component["master"]))
+            found[kind] = found.get(kind, 0) + 1
+            if kind == "tap":
+                taps.append(box)
+        rows = [(x, y, x + width, y + row_height) for x, y, width, _ in design["rows"]
+                if overlap((x, y, x + width, y + row_height), channel)]
+        check.expect(rows, "the channel has no rows")
+        bare = [row for row in rows if not any(overlap(row, tap) for tap in taps)]
+        check.expect(not bare, "%d of the channel's %d rows have no tap, such as the row at y %.3f um"
+                     % (len(bare), len(rows), bare[0][1] / units if bare else 0))
     spine = north_west[1] - south_west[3]
     check.expect(spine >= float(settings["SPINE_UM"]) * units,
                  "the spine is %.3f um tall, less than %s um" % (spine / units, settings["SPINE_UM"]))
+    return found
 
 
 def check_keepout(check, design, masters, slices, settings, placement_blockages, routing_blockages, wires):
@@ -353,8 +375,9 @@ def main():
 
     check_outline(check, design)
     slices = check_macros(check, design, masters, site)
+    channel = {}
     if slices:
-        check_channel(check, design, masters, slices, settings, placement_blockages)
+        channel = check_channel(check, design, masters, slices, settings, site)
     keepout = check_keepout(check, design, masters, slices, settings, placement_blockages, routing_blockages, wires)
     sides = check_pins(check, design)
     check_layers(check, settings, wires)
@@ -363,6 +386,8 @@ def main():
     print("die %.3f x %.3f um, keep-out %s um, pins %s, supply shapes %d, signal shapes %d"
           % ((x1 - x0) / units, (y1 - y0) / units, " ".join("%.3f" % (value / units) for value in keepout),
              ", ".join("%s %d" % item for item in sorted(sides.items())), len(special), len(signal)))
+    print("plain channel: %s" % ", ".join("%s %d" % (kind or "other", count)
+                                          for kind, count in sorted(channel.items(), key=lambda item: str(item[0]))))
     for fault in check.faults:
         print("FAULT: " + fault)
     print("top floorplan check: %s" % ("FAIL" if check.faults else "PASS"))

@@ -15,14 +15,6 @@ export TOP_CLOCK_ALLOWANCE_PS = 14
 # the regional trees grew, which made their lead about 75 ps and the skew across the domain 110.7 ps at SS. They aim
 # this much closer to their region's estimate.
 export SRAM_CLOCK_ALLOWANCE_PS = 25
-# The north region's feed crosses the plain channel in one run of 205 um, whose wire delay does not shrink at FF as
-# the other regions' buffers do. Balanced as if 36 ps later, the region came out 15 ps early at SS and 22 ps late at
-# FF, which missed hold into the AXI read registers by 10 ps; as if 54 ps later, it came out 32 ps early at SS and
-# 11 ps late at FF (r40). Once its leaf buffers stood beside their fenced sinks (cts_post.tcl), 54 ps left it late
-# enough to miss setup from the arbiter into a slice by 17 ps and hold into the AXI read registers by 9 ps in the flat
-# assembly (r52, r57). It is balanced as if this much later, one delay buffer less, for about 51 ps early at SS and
-# 5 ps early at FF (r55), which leaves the arbiter's port registers up to 51 ps before the port registers' mean at SS.
-export CLOCK_REGION_ALLOWANCE_PS = north 72
 export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
 
 # repair after the tree, against the port budgets that follow it
@@ -30,9 +22,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 export TOP_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
-
-# strong drivers for the fill broadcast's run down the plain channel
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/channel_drivers.tcl
 
 # repair on extracted parasitics after detailed routing, in ps
 # The repair's own extraction left the AXI read inputs with 10 ps of hold, which sign-off's read as -6 ps. Its setup

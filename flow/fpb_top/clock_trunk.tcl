@@ -135,8 +135,8 @@ foreach pin $loads {
 
 # Each region is fed from a buffer at the hub, or for the south strip at the channel's south mouth, through a
 # repeater every 80 um at most, first along the spine and then across to the region's centre. The north strip is
-# reached up the plain channel in one run to a repeater at its north mouth. The tree builder builds each region's
-# tree from its last repeater.
+# reached up the plain channel, whose repeaters keep to its centre line and join its region, to a repeater at its
+# north mouth. The tree builder builds each region's tree from its last repeater.
 set hubs {}
 set feeds {}
 set repeaters {}
@@ -168,12 +168,13 @@ dict for {name pins} $members {
     lassign $point to_x to_y
     set length [expr {abs($to_x - $x) + abs($to_y - $y)}]
     set steps [expr {max(1, int(ceil($length / 80.0)))}]
-    if {$name eq "north" && $to_x == $hub_x} {
-      set steps 1
-    }
     for {set i 1} {$i <= $steps} {incr i} {
+      set repeater_x [expr {$x + ($to_x - $x) * $i / $steps}]
+      if {$name eq "north" && $to_x == $hub_x} {
+        set repeater_x $hub_x
+      }
       set repeater [place_buffer clk_repeater_${name}_[incr count] BUFx16f_ASAP7_75t_L \
-        [expr {$x + ($to_x - $x) * $i / $steps}] [expr {$y + ($to_y - $y) * $i / $steps}]]
+        $repeater_x [expr {$y + ($to_y - $y) * $i / $steps}]]
       drive $repeater $net
       set net [new_net clk_feed_${name}_$count]
       [$repeater findITerm Y] connect $net

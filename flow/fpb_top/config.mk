@@ -43,7 +43,7 @@ export PRE_MACRO_PLACE_TCL = $(TOP_DIR)/keepout.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_DIR)/fences.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 2
-export TAPCELL_TCL = $(SCRIPT_DIR)/tapcell.tcl
+export TAPCELL_TCL = $(TOP_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/bumps.tcl
 
@@ -59,6 +59,9 @@ export SCAN_CHAINS = 17
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export PLACE_DENSITY = 0.6
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_buffers_free.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place_post.tcl
+# repeaters in the plain channel, for nets within this reach of its centre line, one for each full segment
+export CHANNEL_REACH_UM = 80
+export CHANNEL_SEGMENT_UM = 100
 export DONT_BUFFER_PORTS = 1
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/repair.tcl

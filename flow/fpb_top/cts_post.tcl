@@ -128,9 +128,6 @@ unset_dont_touch $hubs
 set steps 0
 for {set round 0} {$round < 3} {incr round} {
   set means [group_means]
-  dict for {name allowance} $::env(CLOCK_REGION_ALLOWANCE_PS) {
-    dict set means $name [expr {[dict get $means $name] + $allowance}]
-  }
   set target [tcl::mathfunc::max {*}[dict values $means]]
   set added 0
   dict for {name value} $means {
@@ -151,9 +148,9 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
-# The last delay buffer of a region drives its feed to the first repeater, which for the north region is the run of
-# 205 um up the plain channel. BUFx12f left a slew of 380 ps at the far end. The short feeds keep BUFx12f, since a
-# BUFx24 there came out 6 to 20 ps slower.
+# The last delay buffer of a region drives its feed to the first repeater. A feed of more than 100 um gets a BUFx24,
+# since a BUFx12f left a slew of 380 ps at the end of 205 um. The short feeds keep BUFx12f, since a BUFx24 there came
+# out 6 to 20 ps slower.
 foreach name [dict keys $means] {
   set feed [$block findNet clk_feed_$name]
   if {$feed ne "NULL"} {
