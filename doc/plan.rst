@@ -300,8 +300,8 @@ east edge give 531 x 354 um, which is 3:2.
    * - north strip, 12 um
      - AXI pins, ``axi_wr``, ``axi_rd_arb`` at the top of the plain channel
    * - plain channel and spine
-     - the fill broadcast down the channel to one register stage at the quad centre, request and pixel buses along
-       the spine, the clock H-tree
+     - the fill broadcast down the channel, through its repeaters, to one register stage at the quad centre, request
+       and pixel buses along the spine, the clock H-tree
    * - east strip, 25 um
      - ``disp_merge``, display pins (eye 0 north half, eye 1 south half)
    * - south strip, 12 um
@@ -317,6 +317,30 @@ The keep-out over the SoC's process and thermal monitor is 20 x 20 um, centred a
 (177 um) on the horizontal midline (177 um). It spans 167 to 187 um in both axes, inside the spine (159 to 195 um)
 between ``u_slice0`` and ``u_slice2``. It holds no cells and no M1 to M6 routing, so the spine's east-west wires on those
 layers pass it on either side, and the top's M7 passes over it.
+
+Plain channel
+~~~~~~~~~~~~~
+
+The plain channel between the west and east slices is 12 um wide or less. It holds no function logic and no
+registers, but it holds the repeaters and clock buffers of the nets that run along it, on rows of its own with their
+own taps. Without them, every net between the north strip and the spine runs about 210 um unrepeated, which is too
+slow and too weak for a 256-bit broadcast and for the north strip's clock feed.
+
+The slices' row halos of 1 um leave rows of about 9.9 um (183 sites) in the channel, 754 beside each pair of slices.
+Each row has a tap at both ends, as the rows elsewhere do. A repeater goes on every signal net whose pins all lie
+within 80 um of the channel's centre line and that joins the north or south strip to the spine, since its route can
+only run along the channel. A net gets one repeater for each full 100 um of its rise, at least one, spaced evenly
+between its driver and its far pins, and the repeaters of neighbouring nets are staggered over 64 rows so that their
+pins do not crowd. Each repeater is sized for the wire and pins that it drives, at 0.2 fF/um for a wire among its
+neighbours: BUFx4f up to 10 fF, BUFx6f up to 16 fF, BUFx8 up to 22 fF and BUFx12f above. A hop of the fill broadcast
+from the north mouth to the quad centre rises about 220 um and gets two BUFx6f about 75 um apart. The repeaters and the
+nets between them are kept as placed and sized by the later repairs. The north strip's clock feed has a repeater
+every 80 um up the channel's centre line, as the other regions' feeds have along the spine.
+
+The channel's placement blockages keep the global placement out of it. Once the cells are placed, an exclusive region
+over the channel takes their place, and only its repeaters and clock buffers belong to it, so that no later
+legalization moves another cell into it. The floorplan check fails on any cell in the channel other than a buffer,
+an inverter, a tap or fill, on a channel row without a tap, and on a channel wider than 12 um.
 
 Layers
 ~~~~~~
@@ -370,7 +394,7 @@ Budgets
    * - fill broadcast
      - 3 cycles
      - arbiter output register in the north strip, one stage at the north mouth of the plain channel, one at the
-       quad centre, then the slices' input registers
+       quad centre, then the slices' input registers; the repeaters in the channel add no stage
    * - collapse path
      - 13 cycles
      - from a level-2 sample through both upsample-and-blend steps to the slice output; the finer levels wait in

@@ -7,8 +7,9 @@ set south_west [[$block findInst u_slice2] getBBox]
 set channel_west [$north_west xMax]
 set channel_east [$north_east xMin]
 set centre [expr {($channel_west + $channel_east) / 2}]
-set quad_west [$north_west xMin]
-set quad_east [$north_east xMax]
+# The flow sources this inside a procedure, and the zones below share these.
+set ::quad [list [$north_west xMin] [$south_west yMin] [$north_east xMax] [$north_west yMax]]
+set ::spine [list [$south_west yMax] [$north_west yMin]]
 
 # The channel's placement blockages kept the global placement out of it. From here its region takes their place,
 # and only the cells of its group may stand in it.
@@ -29,14 +30,15 @@ foreach half $halves {
 set group [odb::dbGroup_create $region channel]
 
 proc zone {x y} {
-  global quad_west quad_east north_west south_west
-  if {$x < $quad_west || $x > $quad_east} {
+  lassign $::quad west south east north
+  lassign $::spine spine_south spine_north
+  if {$x < $west || $x > $east} {
     return outside
-  } elseif {$y > [$north_west yMax]} {
+  } elseif {$y > $north} {
     return north
-  } elseif {$y < [$south_west yMin]} {
+  } elseif {$y < $south} {
     return south
-  } elseif {$y < [$north_west yMin] && $y > [$south_west yMax]} {
+  } elseif {$y < $spine_north && $y > $spine_south} {
     return spine
   }
   return quad
