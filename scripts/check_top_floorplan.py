@@ -223,12 +223,12 @@ def check_macros(check, design, masters, site):
         return None
     slices = [boxes[name] for name in SLICE_ORIENTS]
 
-    row_x = min(row[0] for row in design["rows"])
     row_y = min(row[1] for row in design["rows"])
-    site_width, row_height = (round(value * units) for value in site)
+    row_height = round(site[1] * units)
+    # The slices stand on whole rows. Across the rows they sit off the site grid, so that their pins lie on the
+    # routing tracks.
     for name, box in zip(SLICE_ORIENTS, slices):
-        check.expect((box[0] - row_x) % site_width == 0 and (box[1] - row_y) % row_height == 0,
-                     "%s is off the placement grid" % name)
+        check.expect((box[1] - row_y) % row_height == 0, "%s is off the rows" % name)
     north_west, north_east, south_west, south_east = slices
     check.expect(north_west[1] == north_east[1] and south_west[1] == south_east[1] and north_west[0] == south_west[0]
                  and north_east[0] == south_east[0] and south_west[3] < north_west[1] and north_west[2] < north_east[0],

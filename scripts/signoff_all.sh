@@ -38,6 +38,8 @@ step slice_layout make --no-print-directory gds-slice views-slice THREADS="$thre
 step slice_signoff signoff run signoff/fpb_slice.toml -j "$jobs"
 passed slice_layout && step slice_scan make --no-print-directory scan-slice
 step top_layout make --no-print-directory gds-top THREADS="$threads"
+passed top_layout && step top_floorplan make --no-print-directory check-top build/fpb_top/place/fill_nets.txt \
+  PYTHON="$python"
 passed top_layout && step top_power same_as_committed signoff/fpb_top.power.toml \
   make --no-print-directory power-sources PYTHON="$python"
 passed top_layout && step top_signoff signoff run signoff/fpb_top.toml -j "$jobs"
@@ -49,7 +51,7 @@ passed top_layout && step insertion_sheet same_as_committed doc/clock_insertion.
 step xcheck env XCHECK_DIR="$log_dir/xcheck" scripts/xcheck.sh
 
 failed=0
-for name in slice_layout slice_signoff slice_scan top_layout top_power top_signoff top_scan flat_timing \
+for name in slice_layout slice_signoff slice_scan top_layout top_floorplan top_power top_signoff top_scan flat_timing \
     clock_targets insertion_sheet xcheck; do
   verdict=FAIL
   if [ -f "$log_dir/$name.status" ]; then

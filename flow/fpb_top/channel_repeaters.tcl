@@ -49,8 +49,7 @@ proc centre_of {box} {
 }
 
 # Repeaters go on every net whose pins all lie within reach of the channel and that joins the north or south strip
-# to the spine, which its route can only do along the channel. A net gets one repeater for each full segment of
-# CHANNEL_SEGMENT_UM of its rise, spaced evenly between its driver and its far pins.
+# to the spine, which its route can only do along the channel.
 set reach [expr {$::env(CHANNEL_REACH_UM) * $dbu}]
 set segment [expr {$::env(CHANNEL_SEGMENT_UM) * $dbu}]
 set crossings {}
@@ -96,41 +95,57 @@ proc repeater_master {load_ff} {
   return BUFx12f_ASAP7_75t_L
 }
 
-# The repeaters of neighbouring nets are staggered over 64 rows, so that their pins do not crowd one place.
+# A net gets a repeater at each end of the channel, so that no repair buffer is needed in the fences at its
+# mouths, and one more for each further full segment between them. The repeaters of neighbouring nets are staggered
+# over 64 rows, so that their pins do not crowd one place. The nets from the first repeater on are kept as they are.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set inset [expr {2 * $dbu}]
+set spread [expr {3 * $row_height / 4}]
 set count 0
 set sizes [dict create]
 set index 0
 foreach crossing [lsort -command {apply {{a b} {expr {[lindex $a 1 0] - [lindex $b 1 0]}}}} $crossings] {
   lassign $crossing net driver far
+  set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
   set far_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
   set driver_y [lindex $driver 1]
-  set rise [expr {abs($far_y - $driver_y)}]
-  set repeaters [expr {max(1, int(ceil($rise / double($segment))) - 1)}]
-  set step [expr {($far_y - $driver_y) / ($repeaters + 1)}]
   set half [lindex $halves [expr {[zone $centre [expr {max($far_y, $driver_y)}]] eq "north" ? 0 : 1}]]
-  set low [expr {[lindex $half 1] + 4 * $row_height}]
-  set high [expr {[lindex $half 3] - 4 * $row_height}]
-  set stagger [expr {(($index % 64) - 32) * 3 * $row_height / 4}]
+  set south [expr {[lindex $half 1] + $inset}]
+  set north [expr {[lindex $half 3] - $inset}]
+  set shift [expr {($index % 64) * $spread}]
+  set middle [expr {(($index % 64) - 32) * $spread}]
   incr index
-  set pin_ff [expr {0.6 * [llength $far]}]
+  if {$far_y > $driver_y} {
+    set entry [expr {$south + $shift}]
+    set exit [expr {$north - $shift}]
+  } else {
+    set entry [expr {$north - $shift}]
+    set exit [expr {$south + $shift}]
+  }
+  set between [expr {max(0, int(ceil(abs($exit - $entry) / double($segment))) - 1)}]
+  set places [list $entry]
+  for {set i 1} {$i <= $between} {incr i} {
+    lappend places [expr {round($entry + ($exit - $entry) * $i / double($between + 1) + $middle)}]
+  }
+  lappend places $exit
   set input $net
-  for {set i 1} {$i <= $repeaters} {incr i} {
-    set y [expr {round(min($high, max($low, $driver_y + $i * $step + $stagger)))}]
-    set load [expr {abs($step) / $dbu * 0.2 + ($i == $repeaters ? $pin_ff : 0.6)}]
+  set kept {}
+  foreach y $places next [concat [lrange $places 1 end] [list {}]] {
+    if {$next eq ""} {
+      set load [expr {(abs($far_x - $centre) + abs($far_y - $y)) / $dbu * 0.2 + 0.6 * [llength $far]}]
+    } else {
+      set load [expr {abs($next - $y) / $dbu * 0.2 + 0.6}]
+    }
     set master [repeater_master $load]
     set name channel_repeater_[incr count]
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    $inst setLocation $centre $y
+    $inst setLocation $centre [expr {round($y)}]
     $inst setPlacementStatus PLACED
     $group addInst $inst
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $block channel_net_$count]
     [$inst findITerm Y] connect $output
-    $inst setDoNotTouch 1
-    if {$i > 1} {
-      $input setDoNotTouch 1
-    }
+    lappend kept $inst $output
     set input $output
     dict incr sizes $master
   }
@@ -138,6 +153,9 @@ foreach crossing [lsort -command {apply {{a b} {expr {[lindex $a 1 0] - [lindex 
     set iterm [lindex $load 0]
     $iterm disconnect
     $iterm connect $input
+  }
+  foreach object $kept {
+    $object setDoNotTouch 1
   }
 }
 puts "plain channel: [llength $crossings] nets, $count repeaters ([join [lmap {master number} $sizes {format "%d %s" $number $master}] {, }])"
