@@ -301,7 +301,7 @@ east edge give 531 x 354 um, which is 3:2.
      - AXI pins, ``axi_wr``, ``axi_rd_arb`` at the top of the plain channel
    * - plain channel and spine
      - the fill broadcast down the channel, through its repeaters, to one register stage at the quad centre, request
-       and pixel buses along the spine, the clock H-tree
+       and pixel buses along the spine, the clock H-tree, the north strip's clock feed up the channel
    * - east strip, 25 um
      - ``disp_merge``, display pins (eye 0 north half, eye 1 south half)
    * - south strip, 12 um
@@ -323,24 +323,33 @@ Plain channel
 
 The plain channel between the west and east slices is 12 um wide or less. It holds no function logic and no
 registers, but it holds the repeaters and clock buffers of the nets that run along it, on rows of its own with their
-own taps. Without them, every net between the north strip and the spine runs about 210 um unrepeated, which is too
-slow and too weak for a 256-bit broadcast and for the north strip's clock feed.
+own taps. Without them, the fill broadcast's second hop and the north strip's clock feed each run about 210 um
+unrepeated from the channel's north mouth to the spine, which is too weak for a 256-bit broadcast and leaves the
+north region's clock on a wire that does not speed up at FF as buffers do.
 
-The slices' row halos of 1 um leave rows of about 9.9 um (183 sites) in the channel, 754 beside each pair of slices.
-Each row has a tap at both ends, as the rows elsewhere do. A repeater goes on every signal net whose pins all lie
-within 80 um of the channel's centre line and that joins the north or south strip to the spine, since its route can
-only run along the channel. A net gets one repeater for each full 100 um of its rise, at least one, spaced evenly
-between its driver and its far pins, and the repeaters of neighbouring nets are staggered over 64 rows so that their
-pins do not crowd. Each repeater is sized for the wire and pins that it drives, at 0.2 fF/um for a wire among its
-neighbours: BUFx4f up to 10 fF, BUFx6f up to 16 fF, BUFx8 up to 22 fF and BUFx12f above. A hop of the fill broadcast
-from the north mouth to the quad centre rises about 220 um and gets two BUFx6f about 75 um apart. The repeaters and the
-nets between them are kept as placed and sized by the later repairs. The north strip's clock feed has a repeater
-every 80 um up the channel's centre line, as the other regions' feeds have along the spine.
+The slices' row halos of 1 um leave rows of 9.9 um (183 sites) in the channel, 754 beside each pair of slices, and
+each row has a tap at both ends, as the rows elsewhere do. The rows get the grid's M1 and M2 rails, and one M7 strap
+of each rail falls in the channel, since it is wider than the straps' pitch of 10.8 um.
 
-The channel's placement blockages keep the global placement out of it. Once the cells are placed, an exclusive region
-over the channel takes their place, and only its repeaters and clock buffers belong to it, so that no later
-legalization moves another cell into it. The floorplan check fails on any cell in the channel other than a buffer,
-an inverter, a tap or fill, on a channel row without a tap, and on a channel wider than 12 um.
+The second hop of the fill broadcast, from ``u_fill_pipe1`` to ``u_fill_pipe2``, is repeated in the channel: its 263
+nets, with whatever buffers the placement had put on them taken off. Each net gets a repeater at each end of the
+channel, 2 um inside it, so that no repair buffer is needed in the fences at the channel's mouths, and one more for
+each further full 100 um between them, which for the 195 um between the ends is one halfway. Neighbouring nets'
+repeaters step over 48 rows (13 um) so that their pins do not crowd one place, which leaves segments of at most
+about 105 um. Each repeater is sized for the wire and pins that it drives, at 0.2 fF/um for a wire among its
+neighbours: BUFx4f up to 10 fF, BUFx6f up to 16 fF, BUFx8 up to 22 fF and BUFx12f above. A net thus gets a BUFx8 at
+the north end and one halfway down, and a BUFx4f at the south end beside the second stage. The repeaters and the
+nets that they drive are kept as placed and sized by the later repairs, since a repair buffer on them would be
+legalized outside the channel and the fences at its mouths. The north strip's clock feed has a repeater every 80 um
+up the channel's centre line, as the other regions' feeds have along the spine. Other nets between the strips and the
+spine are not repeated. They run over the slices on M7, or along the channel, as the router finds them.
+
+The channel's placement blockages keep most of the global placement out of it. Once the cells are placed, an
+exclusive region over the channel takes their place, and only its repeaters and clock buffers belong to it, so that
+the detailed placement moves every other cell out of it and keeps them out. The floorplan check fails on a cell in
+the channel other than a member of the channel's group that is a buffer, a tap or fill, on a channel row without a
+tap, and on a channel wider than 12 um, on the placed and on the routed top. The flow's hop check fails on a pin of
+the second hop that a register of the first stage reaches other than through the channel's repeaters.
 
 Layers
 ~~~~~~

@@ -1,4 +1,4 @@
-.PHONY: abstract-slice place-top image-top check-top timing-top
+.PHONY: abstract-slice place-top image-top check-top check-top-final timing-top
 
 # The top is built on the routed slice's views. CI, which places the slice only, checks the top's constraints on an
 # abstract of the placed slice, written here in one session a corner.
@@ -143,6 +143,10 @@ $(TOP_PLACE)/fill_nets.txt: $(TOP_PLACE)/fpb_top.def flow/fpb_top/fill_nets.tcl
 
 # floorplan targets on the placed top
 check-top: $(TOP_PLACE)/fpb_top.def
+	$(PYTHON) scripts/check_top_floorplan.py --def $< --config $(TOP_CONFIG) --lef $(TOP_LEFS)
+
+# the same on the routed top, with the channel's clock buffers
+check-top-final: $(BUILD)/fpb_top/final/fpb_top.def
 	$(PYTHON) scripts/check_top_floorplan.py --def $< --config $(TOP_CONFIG) --lef $(TOP_LEFS)
 
 # picture of the placed top

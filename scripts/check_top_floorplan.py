@@ -18,8 +18,10 @@ PIN_SIDES = [
     (re.compile(r"disp1_"), "east, south half"),
     (re.compile(r"(clk|rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$"), "south"),
 ]
+# the specification's width of the plain channel, in um
+CHANNEL_MAX_UM = 12.0
+CHANNEL_GROUP = "channel"
 CHANNEL_CELLS = [
-    (re.compile(r"(BUF|INV)\w*_ASAP7_75t_[RLS]L?$"), "buffer"),
     (re.compile(r"TAPCELL\w*_ASAP7_75t_[RLS]L?$"), "tap"),
     (re.compile(r"(FILLER|DECAP)\w*_ASAP7_75t_[RLS]L?$"), "fill"),
 ]
@@ -242,26 +244,37 @@ def check_macros(check, design, masters, site):
     return slices
 
 
-def check_channel(check, design, masters, slices, settings, site):
-    """The plain channel holds only repeaters, clock buffers, taps and fill, on rows that have their own taps."""
+def read_group(text, name):
+    for words in statements(section(text, "GROUPS")):
+        if words[0] == "-" and words[1] == name:
+            return set(words[2:words.index("+")] if "+" in words else words[2:])
+    return set()
+
+
+def check_channel(check, design, masters, slices, settings, site, members):
+    """The plain channel holds only its own repeaters and clock buffers, taps and fill, on rows that have taps."""
     units = design["units"]
     north_west, north_east, south_west, south_east = slices
-    limit = float(settings["CHANNEL_UM"]) * units
+    check.expect(float(settings["CHANNEL_UM"]) <= CHANNEL_MAX_UM, "the flow's channel is %s um, more than %.0f um"
+                 % (settings["CHANNEL_UM"], CHANNEL_MAX_UM))
+    limit = CHANNEL_MAX_UM * units
     row_height = round(site[1] * units)
     found = {}
     for channel in ((north_west[2], north_west[1], north_east[0], north_west[3]),
                     (south_west[2], south_west[1], south_east[0], south_west[3])):
         width = channel[2] - channel[0]
-        check.expect(0 < width <= limit, "the channel is %.3f um wide, more than %s um" % (width / units,
-                                                                                         settings["CHANNEL_UM"]))
+        check.expect(0 < width <= limit, "the channel is %.3f um wide, more than %.0f um" % (width / units,
+                                                                                           CHANNEL_MAX_UM))
         taps = []
         for name, component in design["components"].items():
             box = component_box(component, masters, units)
             if not overlap(box, channel):
                 continue
             kind = next((kind for pattern, kind in CHANNEL_CELLS if pattern.match(component["master"])), None)
-            check.expect(kind is not None, "%s (%s) stands in the channel, which holds no logic or registers"
-                         % (name, component["master"]))
+            if name in members:
+                kind = "buffer" if re.match(r"BUF\w*_ASAP7_75t_[RLS]L?$", component["master"]) else None
+            check.expect(kind is not None, "%s (%s) stands in the channel, which holds only its own repeaters and "
+                         "clock buffers, taps and fill" % (name, component["master"]))
             found[kind] = found.get(kind, 0) + 1
             if kind == "tap":
                 taps.append(box)
@@ -377,7 +390,7 @@ def main():
     slices = check_macros(check, design, masters, site)
     channel = {}
     if slices:
-        channel = check_channel(check, design, masters, slices, settings, site)
+        channel = check_channel(check, design, masters, slices, settings, site, read_group(text, CHANNEL_GROUP))
     keepout = check_keepout(check, design, masters, slices, settings, placement_blockages, routing_blockages, wires)
     sides = check_pins(check, design)
     check_layers(check, settings, wires)

@@ -60,8 +60,7 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export PLACE_DENSITY = 0.6
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place_post.tcl
-# repeaters in the plain channel, for nets within this reach of its centre line, one for each full segment
-export CHANNEL_REACH_UM = 80
+# the fill broadcast's repeaters in the plain channel, one for each full segment between those at its ends
 export CHANNEL_SEGMENT_UM = 100
 export DONT_BUFFER_PORTS = 1
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/repair.tcl

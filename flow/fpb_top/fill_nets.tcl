@@ -36,6 +36,41 @@ proc source_registers {iterm} {
   dict keys $found
 }
 
+# whether a pin's fan-in reaches a register of the stage before other than through the plain channel's repeaters
+proc unrepeated {iterm from} {
+  set seen [dict create]
+  set queue [list [$iterm getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} {
+        continue
+      }
+      set inst [$other getInst]
+      set group [$inst getGroup]
+      if {$group ne "NULL" && [$group getName] eq "channel"} {
+        continue
+      }
+      if {[is_register $inst]} {
+        if {[string match $from.* [$inst getName]]} {
+          return 1
+        }
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc location {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -43,6 +78,7 @@ proc location {iterm} {
 
 # Each hop of the fill broadcast ends on pins whose fan-in holds a register of the stage before and none of an
 # earlier one, so that a beat reaches the slices' input registers three cycles after the arbiter's output register.
+# The second hop runs through the plain channel's repeaters alone.
 set stages {u_arb u_fill_pipe1 u_fill_pipe2}
 set hops {}
 foreach inst [$block getInsts] {
@@ -79,6 +115,12 @@ foreach hop {1 2 3} {
     }]
     if {![llength $before] || [llength $earlier]} {
       puts "FAULT: $pin takes no register of $from, or one of an earlier stage"
+      incr faults
+      continue
+    }
+    # The hop down the plain channel passes its repeaters.
+    if {$hop == 2 && [unrepeated $iterm $from]} {
+      puts "FAULT: $pin takes a register of $from other than through the plain channel's repeaters"
       incr faults
       continue
     }
