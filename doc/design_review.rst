@@ -130,3 +130,68 @@ Second review
      - A mesh word commit is refused with ``PSLVERR`` unless the eye is idle with rendering disabled
        (``MESH_READY``). Software stops the eye, writes the mesh and starts it again.
      - ``test=mesh_write``
+
+Review of the plain channel
+---------------------------
+
+The rule that the plain channel holds the repeaters and clock buffers of the nets along it (plan, "Plain channel")
+was reviewed from the requirements and the changed sections of the plan, with the placed top of run r78 for the
+geometry, by working cases through the rows, taps and straps in the channel, the repeaters against its sites, hold at
+FF on the repeated nets, the fill latency, scan and the keep-out. Every finding below was shown with a failing case
+and was accepted. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The first rule chose nets by their pins' places after global placement, when the timing-driven placement had
+       split them with buffers and left some of those over a slice or in the channel, and the repair added more at the
+       mouths afterwards. In r78, 89 nets between a strip and the spine had no repeater, among them 13 of the fill
+       broadcast's 263 second-hop nets, and ``u_slice3/req_ready`` missed setup by 41.6 ps at placement.
+     - high
+     - The rule names its connections: the fill broadcast's second hop, from the first stage's fence to the second
+       stage's fence, with the placement's buffers on them taken off before the repeaters go in. The flow's hop check
+       fails on a second-hop pin that the first stage reaches other than through the channel's repeaters.
+     - the flow's hop check on the placed top (seen to fail on r78's 13 nets); r80
+   * - C2
+     - A reach of 80 um from the channel's centre line splits each slice's request pins, which lie 78.8 to 81.3 um
+       from it, so that the bits of one bus would be repeated or not.
+     - medium
+     - No reach: the request buses are not repeated, and only the named connections are.
+     - r80
+   * - C3
+     - The floorplan check took its width limit from the flow's own setting, passed any buffer or inverter in the
+       channel (a netlist inverter of the fill logic too), had no test of the repeaters and ran only on the placed
+       top, before the clock feed's buffers exist.
+     - medium
+     - The check holds the width to the specification's 12 um and the flow's setting to it, accepts only the
+       channel group's buffers besides taps and fill, and runs on the placed and the routed top in ``make signoff``.
+       The repeaters are tested by the hop check (C1).
+     - floorplan check seen to fail on a register, a logic cell and a channel of 13.03 um; ``make signoff``
+   * - C4
+     - "No segment longer than 100 um" did not hold once the middle repeaters were staggered (71 of 640 segments
+       over 100 um, up to 106.5 um), and "64 rows (13 um)" were 48.
+     - low
+     - The plan gives segments of at most about 105 um and a step over 48 rows (13 um).
+     - r80
+   * - C5
+     - The reason "its route can only run along the channel" was false: the slice blocks M1 to M6 only, the top's
+       M7 runs over the slices, and a request net forced into the channel ran 319.5 um against 216.7 um over the
+       slice.
+     - low
+     - Only the fill broadcast's second hop and the north clock feed, which run along the channel in any case, are
+       repeated there. Other nets run over the slices on M7 or along the channel, as the router finds them.
+     - r80
+
+Checked without a fault: the channel's width (11.952 um), its 1,508 rows of 183 sites with a tap at both ends, the
+M1 and M2 rails in every row and one M7 strap of each rail in the channel; the repeaters against the channel's sites
+(40% in the fullest band of 48 rows); hold at FF on the fill broadcast's second hop and on the slices' outputs to the
+arbiter by hand bounds; the three-cycle fill latency (the repeaters add no stage, and the hop check passes); the scan
+chains and the keep-out, which the change leaves as they were. The review did not time the new layout on extracted
+parasitics, check the static drop of the channel's rows, or run DRC or LVS; runs r80 and later do.
