@@ -328,7 +328,8 @@ unrepeated from the channel's north mouth to the spine, which is too weak for a 
 north region's clock on a wire that does not speed up at FF as buffers do.
 
 The slices' row halos of 1 um leave rows of 9.9 um (183 sites) in the channel, 754 beside each pair of slices, and
-each row has a tap at both ends, as the rows elsewhere do. The rows get the grid's M1 and M2 rails, and one M7 strap
+each row has a tap at both ends, as the rows elsewhere do. They are added after the taps of the other rows, which
+stay as they were. The rows get the grid's M1 and M2 rails, and one M7 strap
 of each rail falls in the channel, since it is wider than the straps' pitch of 10.8 um.
 
 The second hop of the fill broadcast, from ``u_fill_pipe1`` to ``u_fill_pipe2``, is repeated in the channel: its 263
