@@ -26,26 +26,6 @@ foreach half $halves {
 }
 set group [odb::dbGroup_create $region channel]
 
-# each of the channel's rows gets a tap at both ends
-set tap [$db findMaster $::env(TAP_CELL_NAME)]
-set taps 0
-foreach row [$block getRows] {
-  if {![string match CHANNEL_ROW_* [$row getName]]} {
-    continue
-  }
-  set box [$row getBBox]
-  foreach side {W E} x [list [$box xMin] [expr {[$box xMax] - [$tap getWidth]}]] {
-    set inst [odb::dbInst_create $block $tap TAP_[$row getName]_$side]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [$box yMin]
-    $inst setPlacementStatus FIRM
-    incr taps
-  }
-}
-if {!$taps} {
-  utl::error FLW 154 "the plain channel has no rows for its taps"
-}
-
 set first [$block findGroup fill1]
 set second [$block findGroup fill2]
 if {$first eq "NULL" || $second eq "NULL"} {
@@ -180,5 +160,5 @@ foreach net $sources {
 if {!$nets} {
   utl::error FLW 153 "no net of the fill broadcast's second hop was found"
 }
-puts "plain channel: $taps taps, $nets nets of the fill broadcast's second hop to $pins pins, $removed buffers removed,\
+puts "plain channel: $nets nets of the fill broadcast's second hop to $pins pins, $removed buffers removed,\
   $count repeaters ([join [lmap {master number} $sizes {format "%d %s" $number $master}] {, }])"
