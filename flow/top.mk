@@ -1,4 +1,4 @@
-.PHONY: abstract-slice place-top image-top check-top check-top-final timing-top
+.PHONY: abstract-slice place-top image-top check-top check-top-final probe-top timing-top
 
 # The top is built on the routed slice's views. CI, which places the slice only, checks the top's constraints on an
 # abstract of the placed slice, written here in one session a corner.
@@ -70,7 +70,7 @@ TOP_STAGE_INPUTS_2_4_floorplan_pdn := flow/fpb_top/pdn.tcl flow/fpb_top/bumps.tc
 TOP_STAGE_INPUTS_3_1_place_gp_skip_io := flow/scripts/scan_stitch.tcl flow/fpb_top/scan_tails.tcl
 TOP_STAGE_INPUTS_3_2_place_iop := flow/fpb_top/pins.tcl
 TOP_STAGE_INPUTS_3_3_place_gp := flow/fpb_top/port_buffers.tcl flow/fpb_top/port_buffers_free.tcl \
-  flow/fpb_top/place_post.tcl flow/fpb_top/channel_repeaters.tcl
+  flow/fpb_top/place_post.tcl flow/fpb_top/channel_repeaters.tcl flow/scripts/tie_ports.tcl
 TOP_STAGE_INPUTS_3_5_place_dp := flow/fpb_top/repair.tcl
 TOP_STAGES := $(patsubst TOP_STAGE_INPUTS_%,%,$(filter TOP_STAGE_INPUTS_%,$(.VARIABLES)))
 TOP_STAGE_FILES := $(sort $(foreach stage,$(TOP_STAGES),$(TOP_STAGE_INPUTS_$(stage))))
@@ -145,9 +145,14 @@ $(TOP_PLACE)/fill_nets.txt: $(TOP_PLACE)/fpb_top.def flow/fpb_top/fill_nets.tcl
 check-top: $(TOP_PLACE)/fpb_top.def
 	$(PYTHON) scripts/check_top_floorplan.py --def $< --config $(TOP_CONFIG) --lef $(TOP_LEFS)
 
-# the same on the routed top, with the channel's clock buffers
+# bad inputs for the floorplan check, made from the placed top: each must fail it
+probe-top: $(TOP_PLACE)/fpb_top.def
+	$(PYTHON) scripts/probe_top_floorplan.py --def $< --config $(TOP_CONFIG) --lef $(TOP_LEFS) \
+	  --out $(TOP_PLACE)/probes | tee $(TOP_PLACE)/probes.txt
+
+# the same on the routed top, with the channel's clock buffers and its wiring
 check-top-final: $(BUILD)/fpb_top/final/fpb_top.def
-	$(PYTHON) scripts/check_top_floorplan.py --def $< --config $(TOP_CONFIG) --lef $(TOP_LEFS)
+	$(PYTHON) scripts/check_top_floorplan.py --def $< --config $(TOP_CONFIG) --lef $(TOP_LEFS) --routed
 
 # picture of the placed top
 image-top: $(TOP_PLACE)/fpb_top.png

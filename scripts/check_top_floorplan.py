@@ -28,7 +28,7 @@ CHANNEL_CELLS = [
 ROUTE_STARTS = ("ROUTED", "FIXED", "COVER", "NEW")
 ROUTE_WORDS = {"+", "SHAPE", "STRIPE", "FOLLOWPIN", "RING", "PADRING", "BLOCKRING", "COREWIRE", "BLOCKWIRE",
                "IOWIRE", "FILLWIRE", "DRCFILL", "BLOCKAGEWIRE", "USE", "POWER", "GROUND", "SIGNAL", "CLOCK",
-               "SOURCE", "NETLIST", "DIST", "TIMING", "USER"}
+               "SOURCE", "NETLIST", "DIST", "TIMING", "USER", "TAPER"}
 PIN_SHAPES = {
     "N": lambda x0, y0, x1, y1: (x0, y0, x1, y1), "S": lambda x0, y0, x1, y1: (-x1, -y1, -x0, -y0),
     "E": lambda x0, y0, x1, y1: (y0, -x1, y1, -x0), "W": lambda x0, y0, x1, y1: (-y1, x0, -y0, x1),
@@ -132,7 +132,7 @@ def wire_shapes(text, name, vias, tech, units):
                 else:
                     width = round(tech["widths"].get(layer, 0) * units)
                 last = None
-            elif word == "MASK":
+            elif word in ("MASK", "TAPERRULE"):
                 i += 2
             elif layer is None:
                 i += 1
@@ -152,9 +152,14 @@ def wire_shapes(text, name, vias, tech, units):
                 last = point
                 i += 4 if words[i + 3] == ")" else 5
             elif word == "RECT" and last is not None:
-                box = [int(value) for value in (words[i + 2], words[i + 3], words[i + 6], words[i + 7])]
+                # a patch around the last point: RECT ( dx1 dy1 dx2 dy2 ), or with each corner in its own brackets
+                if words[i + 6] == ")":
+                    box = [int(value) for value in words[i + 2:i + 6]]
+                    i += 7
+                else:
+                    box = [int(value) for value in (words[i + 2], words[i + 3], words[i + 6], words[i + 7])]
+                    i += 9
                 shapes.append((layer, (last[0] + box[0], last[1] + box[1], last[0] + box[2], last[1] + box[3])))
-                i += 9
             elif word in vias and last is not None:
                 copies = [(0, 0)]
                 if i + 7 < len(words) and words[i + 1] == "DO":
@@ -290,7 +295,7 @@ def check_channel(check, design, masters, slices, settings, site, members):
     return found
 
 
-def check_keepout(check, design, masters, slices, settings, placement_blockages, routing_blockages, wires):
+def check_keepout(check, design, masters, slices, settings, placement_blockages, routing_blockages, wires, routed):
     units = design["units"]
     x0, y0, x1, y1 = design["die"]
     half = round(float(settings["KEEPOUT_UM"]) * units / 2)
@@ -302,7 +307,8 @@ def check_keepout(check, design, masters, slices, settings, placement_blockages,
         check.expect(inside(keepout, (north_west[0], south_west[3], north_west[2], north_west[1])),
                      "the keep-out is not in the spine between u_slice0 and u_slice2")
     check.expect(any(inside(keepout, box) for box in placement_blockages), "the keep-out has no placement blockage")
-    for layer in KEEPOUT_LAYERS:
+    # The routed layout keeps no routing blockage; its wires are checked below.
+    for layer in [] if routed else KEEPOUT_LAYERS:
         check.expect(any(shape_layer == layer and inside(keepout, box) for shape_layer, box in routing_blockages),
                      "the keep-out has no routing blockage on %s" % layer)
     crowd = [name for name, component in design["components"].items()
@@ -360,6 +366,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--routed", action="store_true", help="the routed layout, which keeps no routing blockage")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -391,7 +398,8 @@ def main():
     channel = {}
     if slices:
         channel = check_channel(check, design, masters, slices, settings, site, read_group(text, CHANNEL_GROUP))
-    keepout = check_keepout(check, design, masters, slices, settings, placement_blockages, routing_blockages, wires)
+    keepout = check_keepout(check, design, masters, slices, settings, placement_blockages, routing_blockages, wires,
+                            arguments.routed)
     sides = check_pins(check, design)
     check_layers(check, settings, wires)
 

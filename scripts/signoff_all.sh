@@ -38,7 +38,7 @@ step slice_layout make --no-print-directory gds-slice views-slice THREADS="$thre
 step slice_signoff signoff run signoff/fpb_slice.toml -j "$jobs"
 passed slice_layout && step slice_scan make --no-print-directory scan-slice
 step top_layout make --no-print-directory gds-top THREADS="$threads"
-passed top_layout && step top_floorplan make --no-print-directory check-top check-top-final \
+passed top_layout && step top_floorplan make --no-print-directory check-top check-top-final probe-top \
   build/fpb_top/place/fill_nets.txt PYTHON="$python"
 passed top_layout && step top_power same_as_committed signoff/fpb_top.power.toml \
   make --no-print-directory power-sources PYTHON="$python"

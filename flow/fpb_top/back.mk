@@ -15,6 +15,10 @@ export TOP_CLOCK_ALLOWANCE_PS = 14
 # the regional trees grew, which made their lead about 75 ps and the skew across the domain 110.7 ps at SS. They aim
 # this much closer to their region's estimate.
 export SRAM_CLOCK_ALLOWANCE_PS = 25
+# Routing adds more to some regions' clock than the placement's estimate foretells: the long feeds grow most, the
+# south region's feed at the trunk's foot least. Measured on the routed top against the estimate that balanced it
+# (r85), in ps at SS; the tree is the slices' flops.
+export CLOCK_REGION_ALLOWANCE_PS = tree 44 west 51 north 69 spine 28 south 4 east 49
 export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
 
 # repair after the tree, against the port budgets that follow it

@@ -122,12 +122,15 @@ estimate_parasitics -placement
 
 # Each region's sinks, and the slices' flops behind the H-tree, are brought to the latest of them at SS by delay
 # buffers behind the hub buffer of that group, so that the channel's load stays as it was. A buffer adds about
-# 18 ps there.
+# 18 ps there. Each group is judged by its estimate and the allowance that routing adds to it.
 set hubs [get_cells clk_hub_*]
 unset_dont_touch $hubs
 set steps 0
 for {set round 0} {$round < 3} {incr round} {
   set means [group_means]
+  dict for {name allowance} $::env(CLOCK_REGION_ALLOWANCE_PS) {
+    dict set means $name [expr {[dict get $means $name] + $allowance}]
+  }
   set target [tcl::mathfunc::max {*}[dict values $means]]
   set added 0
   dict for {name value} $means {
@@ -169,6 +172,97 @@ if {$steps > 0} {
 }
 set means [group_means]
 puts "clock balance: $steps delay buffers"
+
+# The trees behind the top's clock gates are built apart from their region's tree, and hang on its leaves like
+# registers, so their registers come out as much later as the gated tree is deep: the pyramid builder's were 47 ps
+# after the west region's mean and set the domain's insertion delay (r85). A gate whose registers are more than
+# 9 ps after its region's mean moves up the region's tree, to the net of its own branch that brings them closest to
+# it; the walk ends at the net of the region's last trunk repeater.
+proc gated_insts {gate} {
+  set insts {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      } else {
+        lappend insts [$inst getName]
+      }
+    }
+  }
+  return $insts
+}
+proc gated_mean {sample} {
+  mean [lmap pin $sample {set arrival [rise_arrival $pin slow]; expr {$arrival eq "" ? [continue] : $arrival}}]
+}
+# every fifth register behind each gate
+set gate_of [dict create]
+set gates {}
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]] && [[$gate findITerm GCLK] getNet] ne "NULL"} {
+    lappend gates $gate
+    foreach name [gated_insts $gate] {
+      dict set gate_of $name $gate
+    }
+  }
+}
+set samples [dict create]
+set count 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set name [get_full_name [$pin instance]]
+  if {[dict exists $gate_of $name] && [incr count] % 5 == 0} {
+    dict lappend samples [dict get $gate_of $name] $pin
+  }
+}
+set moved 0
+foreach gate $gates {
+  if {![dict exists $samples $gate]} {
+    continue
+  }
+  set sample [dict get $samples $gate]
+  set target [dict get $means [region {*}[$gate getLocation]]]
+  set before [gated_mean $sample]
+  if {$before <= $target + 9} {
+    continue
+  }
+  set input [$gate findITerm CLK]
+  set candidates [list [$input getNet]]
+  while {1} {
+    set driver [[lindex $candidates end] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+        [[$driver getInst] isDoNotTouch]} {
+      break
+    }
+    lappend candidates [[[$driver getInst] findITerm A] getNet]
+  }
+  set best [lindex $candidates 0]
+  set best_error [expr {abs($before - $target)}]
+  foreach net [lrange $candidates 1 end] {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [gated_mean $sample]
+    if {abs($arrival - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($arrival - $target)}]
+    }
+  }
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  if {$best ne [lindex $candidates 0]} {
+    incr moved
+  }
+  puts [format "clock balance: gate %s, registers from %.1f to %.1f ps on %s, region at %.1f ps" [$gate getName] \
+    $before [gated_mean $sample] [$best getName] $target]
+}
+puts "clock balance: $moved clock gates moved up their region's tree"
 
 # The SRAM clock pins are clocked ahead of the registers of their region, so that hold into the SRAMs is met by
 # skew rather than by buffers. Each gets a buffer of its own at its pin, fed from the net of its tree, never above a
