@@ -189,6 +189,11 @@ and was accepted. No requirement was eased.
        repeated there. Other nets run over the slices on M7 or along the channel, as the router finds them.
      - r80
 
+The fixes of C2 and C5 did not hold on the routed layout. With only the fill broadcast repeated, the slices' requests
+and the arbiter's grants ran 220 to 280 um along the channel unrepeated, and sign-off's setup missed by 98.6 ps
+(r85). Every net between the north strip and the spine or the slices' port edges now gets a chain in the channel,
+named by its connections rather than by a reach, so that a bus is repeated whole (r86, r87).
+
 Checked without a fault: the channel's width (11.952 um), its 1,508 rows of 183 sites with a tap at both ends, the
 M1 and M2 rails in every row and one M7 strap of each rail in the channel; the repeaters against the channel's sites
 (40% in the fullest band of 48 rows); hold at FF on the fill broadcast's second hop and on the slices' outputs to the

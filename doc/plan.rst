@@ -342,8 +342,11 @@ neighbours: BUFx4f up to 10 fF, BUFx6f up to 16 fF, BUFx8 up to 22 fF and BUFx12
 the north end and one halfway down, and a BUFx4f at the south end beside the second stage. The repeaters and the
 nets that they drive are kept as placed and sized by the later repairs, since a repair buffer on them would be
 legalized outside the channel and the fences at its mouths. The north strip's clock feed has a repeater every 80 um
-up the channel's centre line, as the other regions' feeds have along the spine. Other nets between the strips and the
-spine are not repeated. They run over the slices on M7, or along the channel, as the router finds them.
+up the channel's centre line, as the other regions' feeds have along the spine. Every other net between the north strip
+and the spine or the slices' port edges gets a chain like the fill broadcast's, run north to south or south to north:
+the slices' requests, the arbiter's grants and the scan chains' hops, found by their connections through buffers
+with a driver above the north slices and pins at or below their port edge, or the other way round, both within the
+quad's width (119 nets in run r87). Unrepeated, these ran 220 to 280 um and missed setup by up to 101 ps (r85).
 
 The channel's placement blockages keep most of the global placement out of it. Once the cells are placed, an
 exclusive region over the channel takes their place, and only its repeaters and clock buffers belong to it, so that
@@ -648,14 +651,13 @@ tree. The trees behind the top's clock gates are built first, as nets of their o
 feeds run on M6 and M7.
 
 The regions are balanced to the slices' flops at SS by delay buffers behind each hub, so that the channel's load does
-not change. The slices' flops are aimed at their insertion from the arm buffers' edge (238.7 ps at SS in the slice's
-own report) less 14 ps, since the regional trees come out of routing about 30 ps later than the placement estimate
-and the slice clock pins about 16 ps later. The north region hangs on a feed that crosses the whole plain channel in
-one run of 205 um, which can hold no repeater. Its wire delay does not shrink at FF as the other regions' buffers
-do, so the region is balanced as if 72 ps later than its estimate, which leaves it about 51 ps early at SS and 5 ps
-early at FF. (At 54 ps it was 32 ps early at SS and 11 ps late at FF in r40; once its leaf buffers stood beside
-their sinks, as below, it came out 18 ps later and missed setup from the arbiter into a slice by 17 ps in r52.) The
-feed is driven by a BUFx24. Each SRAM clock pin has a buffer of its own, fed from the net of its tree that brings it
+not change. Each group is judged by its placement estimate plus the allowance that routing adds to it, measured on
+the routed top of run r85: 44 ps for the slices' flops, 51 for the west region, 69 for the north strip, 28 for the
+spine, 4 for the south strip, whose feed starts at the trunk's foot, and 49 for the east strip. Balanced on the
+estimate alone, the regions came out 71 ps apart (r85); with the allowances their means at SS lie within 21 ps
+(r87). The north strip's feed runs up the channel's centre line with a repeater every 80 um or less, as the other
+regions' feeds run along the spine, so its delay scales between SS and FF as theirs does. A clock gate whose
+registers come out more than 9 ps after its region's mean moves up its region's tree. Each SRAM clock pin has a buffer of its own, fed from the net of its tree that brings it
 closest to 50 ps ahead of its region, with delay buffers where even the last net is too early. The mesh SRAMs aim
 25 ps later than that, since their short branches do not grow in routing as the regions do.
 
@@ -664,7 +666,8 @@ leaf buffers of the fenced registers in the north strip stood 60 to 80 um west o
 edge, with up to 103.5 ps of clock slew at TT (r41). A tree buffer whose sinks lie mostly in one fence now joins that
 fence's group and starts at their centre; the north strip's clock pins then see at most 60 ps at TT (r52).
 
-The figures below are from the flat assembly of run r55 with extracted parasitics.
+The figures below are from the flat assembly of run r55 with extracted parasitics, before the channel held repeaters;
+run r87's are in the run record (insertion 573.6 ps and skew 86.3 ps at SS, slice clock pins within 2.0 ps).
 
 .. list-table::
    :header-rows: 1

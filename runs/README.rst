@@ -630,6 +630,106 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - 0
      - slice 8,589; top 8,705
      - ``r61_top_closure_trials.rst``
+   * - r77
+     - top
+     - ``da1e460``
+     - placement, tree, global route
+     - -96.4 / - (placed); -91 (global route)
+     - -
+     - -
+     - -
+     - -
+     - ``r77_plain_channel.rst``
+   * - r78
+     - top
+     - ``016b4cb``
+     - routed; sign-off slack, electrical, clocks
+     - sign-off -40.5
+     - sign-off -0.97
+     - 10
+     - 0
+     - -
+     - ``r77_plain_channel.rst``
+   * - r79
+     - slice
+     - ``016b4cb``
+     - sign-off
+     - ``SIGNOFF PASS fpb_slice``, 29 passed
+     - -
+     - -
+     - 0
+     - -
+     - ``r77_plain_channel.rst``
+   * - r80
+     - top
+     - ``d577297``
+     - global route
+     - -58 / -256 (placed); -164.6 (global route)
+     - -
+     - -
+     - -
+     - -
+     - ``r77_plain_channel.rst``
+   * - r82
+     - top
+     - ``f814f36``
+     - placement
+     - -44.8 / -62.5
+     - -
+     - -
+     - -
+     - -
+     - ``r77_plain_channel.rst``
+   * - r83
+     - top
+     - ``42427e6``
+     - placement
+     - -117 / -3,791
+     - -
+     - -
+     - -
+     - -
+     - ``r77_plain_channel.rst``
+   * - r84
+     - top
+     - ``4fc3a2d``
+     - cut off by a restart
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r77_plain_channel.rst``
+   * - r85
+     - both
+     - ``4fc3a2d``
+     - routed; sign-off slack, electrical, clocks
+     - sign-off -98.6; flat -101.0 / -3,618.6
+     - flat -4.6
+     - 18
+     - 0
+     - -
+     - ``r77_plain_channel.rst``
+   * - r86
+     - top
+     - ``056555a``
+     - routed; sign-off slack, electrical, clocks
+     - sign-off -44.4; flat -115.4 / -976.9
+     - sign-off; flat +0.8
+     - -
+     - 0
+     - -
+     - ``r77_plain_channel.rst``
+   * - r87
+     - top
+     - ``65c9c33``
+     - routed; sign-off slack, electrical, clocks pass
+     - sign-off +9.9; flat +11.7 / 0
+     - sign-off +12.6; flat -3.4
+     - 9
+     - 0
+     - -
+     - ``r77_plain_channel.rst``
    * - r81
      - both
      - ``3338e41``, the cases ``steep`` and ``tall``

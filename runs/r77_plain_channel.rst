@@ -82,4 +82,63 @@ r82's flow was run again to route it. The machine was restarted during placement
 r85: r82's flow from an empty build folder
 ------------------------------------------
 
-The machine was replaced, so both levels were built again from the committed files.
+The machine was replaced, so both levels were built again from the committed files, and the top routed with r82's
+flow. Placement -44.8 (TNS -62.5), after the tree -139.2, at global route -121.7, routed -91.8 in the flow's report.
+Sign-off's ``slack``, ``electrical`` and ``clocks`` (``--only``, own folder):
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS -98.6 ps, u_arb.req_ready[3] -> u_slice3/req_ready; 243 endpoints miss
+   OPEN  electrical   slew: load_slew21393/A 410 ps, wire20552/Y 333 ps (at most 320)
+   FAIL  clocks       port_skew at SS, TT and FF: u_cfg_cross.gaze1_x[8] 63 ps before the mean at FF (at most 47.2)
+
+Diagnosis, from the paths and the flat clock arrivals:
+
+* The slices' requests and the arbiter's grants run between the north strip and the slices' port edges along the
+  channel, 220 to 280 um, with no repeater: the channel is closed to other cells and the slices to all, so the
+  repair could only stack buffers at the mouths (``load_slew21393`` drove 265 um). Flat setup from top to slice
+  stood at -101.0 and from slice to top at -64.6.
+* Routing added to each region's clock more than the placement's estimate foretold, and not alike: the tree (the
+  slices' flops) 44 ps, west 51, north 69, spine 28, south 4 (its feed starts at the trunk's foot) and east 49. The
+  regions, balanced on the estimate, came out 71 ps apart, the south strip's scan tails early and the north strip
+  late; the insertion delay at SS was 608.8 ps (at most 595) and the skew 104.5 (at most 100).
+* One tie cell drove 45 constant AXI outputs along the north edge through one buffer (``wire20552``).
+* The display outputs zigzagged between the display merges' fence edges (y 169 and 289 um) to their pins: the
+  detailed placement keeps cells of no group out of a fence, and the repair's buffers join none.
+
+r86: every strip-spine net repeated, regions balanced with allowances
+---------------------------------------------------------------------
+
+The channel's chains were extended from the fill broadcast's second hop to every net between the north strip and
+the spine or the slices' port edges, found by its connections through buffers: 4 nets down and 115 up besides the
+263 of the fill broadcast, 1,146 repeaters in all. The regions are balanced on their estimate plus the allowance that
+r85 measured for each. A clock gate whose registers come out more than 9 ps after its region's mean moves up its
+region's tree (none did). Each constant output gets a tie cell of its own beside its pin. Placement +37.2.
+
+Sign-off (``--only``): electrical passes, and the two rows of ``signoff/pending`` have nothing left under them; clocks
+pass at every corner; slack fails on setup at SS by -44.4 ps (``u_merge0.read_pointer[0]`` to ``disp0_tdata[1]``, the
+zigzag above) and -17.2 ps (``m_axi_wready`` into the AXI writer's data registers). The clock targets pass (insertion
+587.6 ps, skew 86.3 at SS).
+
+r87: the display merges' fences taken off after global placement
+-----------------------------------------------------------------
+
+The fences have put the merges beside their pins by then; taken off, the repair's buffers stand on the outputs' way.
+Placement +47.1, global route +5.7, routed +6.9 (TNS 0) in the flow's reports. Sign-off (``--only``, own folder):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   figures: period_ns=0.943 setup_slack_ns=0.00985 hold_slack_ns=0.012563
+
+Flat timing: setup at SS +11.7 ps with no endpoint failing, top to slice +54.0, slice to top +119.4, the fill
+broadcast +205.3; hold at FF -3.4 ps on 15 endpoints, all the arbiter's registers behind the AXI read inputs
+(``u_arb.grant_valid``, ``u_arb.fill_data[154]``), the window of a few ps that the earlier layouts had too. The clock
+targets pass: insertion 573.6 ps at SS, skew 86.3, 74.6 and 71.6 ps at SS, TT and FF, the slice clock pins within
+2.0 ps, hold buffers 4.06% of the cell area. Regions' mean arrivals at SS: tree 534.6, west 540.8, north 526.2,
+spine 547.6, south 544.0, east 529.2 ps.
+
+The full sign-off of the top, with the slice's of the same files, the static drop and the three drawings of
+``drc``, was not run on this layout.
