@@ -632,7 +632,7 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - ``r61_top_closure_trials.rst``
    * - r77
      - top
-     - ``da1e460``
+     - ``20947ce``
      - placement, tree, global route
      - -96.4 / - (placed); -91 (global route)
      - -
@@ -642,7 +642,7 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - ``r77_plain_channel.rst``
    * - r78
      - top
-     - ``016b4cb``
+     - ``f6ed521``
      - routed; sign-off slack, electrical, clocks
      - sign-off -40.5
      - sign-off -0.97
@@ -652,7 +652,7 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - ``r77_plain_channel.rst``
    * - r79
      - slice
-     - ``016b4cb``
+     - ``f6ed521``
      - sign-off
      - ``SIGNOFF PASS fpb_slice``, 29 passed
      - -
@@ -662,7 +662,7 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - ``r77_plain_channel.rst``
    * - r80
      - top
-     - ``d577297``
+     - ``a83da59``
      - global route
      - -58 / -256 (placed); -164.6 (global route)
      - -
@@ -672,7 +672,7 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - ``r77_plain_channel.rst``
    * - r82
      - top
-     - ``f814f36``
+     - ``ffce001``
      - placement
      - -44.8 / -62.5
      - -
@@ -682,7 +682,7 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - ``r77_plain_channel.rst``
    * - r83
      - top
-     - ``42427e6``
+     - ``a9d0082``
      - placement
      - -117 / -3,791
      - -
@@ -692,7 +692,7 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - ``r77_plain_channel.rst``
    * - r84
      - top
-     - ``4fc3a2d``
+     - ``531dd5a``
      - cut off by a restart
      - -
      - -
@@ -702,7 +702,7 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - ``r77_plain_channel.rst``
    * - r85
      - both
-     - ``4fc3a2d``
+     - ``531dd5a``
      - routed; sign-off slack, electrical, clocks
      - sign-off -98.6; flat -101.0 / -3,618.6
      - flat -4.6
@@ -712,7 +712,7 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - ``r77_plain_channel.rst``
    * - r86
      - top
-     - ``056555a``
+     - ``1f9657b``
      - routed; sign-off slack, electrical, clocks
      - sign-off -44.4; flat -115.4 / -976.9
      - sign-off; flat +0.8
@@ -722,7 +722,7 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - ``r77_plain_channel.rst``
    * - r87
      - top
-     - ``65c9c33``
+     - ``436b707``
      - routed; sign-off slack, electrical, clocks pass
      - sign-off +9.9; flat +11.7 / 0
      - sign-off +12.6; flat -3.4
