@@ -578,12 +578,14 @@ the arbiter in the spine the read handshakes missed the clock by up to 120 ps, s
 repeaters. The south strip stays at 12 um, and the two strips differ by about 12 um, so the keep-out on the midline
 stays in the spine.
 
-The plain channel holds no cells, so the fill broadcast has no stage halfway down it. Its first stage,
-``u_fill_pipe1``, stands in a fence of 32 x 16 um at the channel's north mouth, with the arbiter's fence around it and
-the arbiter's output register, and drives the channel's wires through strong buffers beside it. Its second stage,
-``u_fill_pipe2``, stands in a fence of 24 x 12 um at the quad centre in the spine, beside the slices' fill pins. The
-flow checks that each hop ends on registers of the stage before and of no earlier one, so that a beat reaches the
-slices' input registers three cycles after the arbiter's output register, and writes the hop lengths.
+The fill broadcast's first stage, ``u_fill_pipe1``, stands in a fence of 32 x 16 um at the channel's north mouth,
+with the arbiter's fence around it and the arbiter's output register. Its second stage, ``u_fill_pipe2``, stands in
+a fence of 24 x 12 um at the quad centre in the spine, beside the slices' fill pins. The hop between them runs down
+the channel through a chain of three repeaters a net ("Plain channel"). The flow checks that each hop ends on
+registers of the stage before and of no earlier one, and that the second hop passes only through the channel's
+repeaters, so that a beat reaches the slices' input registers three cycles after the arbiter's output register, and
+writes the hop lengths. The table is from run r87: distances from the placed top, slacks from flat timing at SS on
+the routed top.
 
 .. list-table::
    :header-rows: 1
@@ -595,19 +597,19 @@ slices' input registers three cycles after the arbiter's output register, and wr
      - setup slack at SS
    * - arbiter to ``u_fill_pipe1``
      - 263
-     - 33.3 um
-     - 11.0 um
-     - +206 ps
+     - 35.3 um
+     - 11.3 um
+     - +617.2 ps
    * - ``u_fill_pipe1`` to ``u_fill_pipe2``
      - 263
-     - 251.0 um
-     - 229.4 um
-     - +171 ps
+     - 252.8 um
+     - 229.1 um
+     - +435.1 ps
    * - ``u_fill_pipe2`` to the slices
      - 1,052
-     - 99.1 um
-     - 41.0 um
-     - +262 ps
+     - 99.3 um
+     - 41.1 um
+     - +205.3 ps
 
 The hop down the channel is about 250 um, longer than the 170 um of the first estimate, since the slices grew.
 
