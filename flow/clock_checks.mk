@@ -43,9 +43,13 @@ clock_word = $(word $(2),$(subst _, ,$(1)))
 CLOCK_TIMING := $(foreach corner,$(CLOCK_CORNERS),\
   $(foreach mode,$(CLOCK_MODES),$(CLOCK_DIR)/timing_$(corner)_$(mode).txt))
 
+# A line of negative slack at any corner or mode fails the target, and so does a missing one.
 flat-timing: $(CLOCK_TIMING)
 	cat $^ > $(CLOCK_DIR)/timing.txt
 	grep -E '^(setup slow|hold fast)' $(CLOCK_DIR)/timing.txt
+	test $$(grep -c -E '^(setup|hold) [a-z]+ [a-z]+, .*: wns -?[0-9.]+ ps' $(CLOCK_DIR)/timing.txt) -eq \
+	  $$(($(words $(CLOCK_TIMING)) * 12))
+	! grep -E 'wns -' $(CLOCK_DIR)/timing.txt
 
 $(CLOCK_DIR)/timing_%.txt: $$(call clock_inputs,$$(call clock_word,$$*,1),$$(call clock_word,$$*,2)) \
     flow/scripts/flat_timing.tcl
