@@ -13,7 +13,7 @@ SLICE_CLOCK_REPORT := $(SLICE_FINAL)/report.txt
 TOP_BACK_INPUTS_4_1_cts := $(TOP_BACK_CONFIG) $(NET_LAYERS_HOOK) flow/fpb_slice/parasitics.tcl flow/fpb_top/clock_trunk.tcl \
   flow/fpb_top/cts_post.tcl $(SLICE_CLOCK_REPORT)
 TOP_BACK_INPUTS_5_2_route := $(ROUTED_REPAIR_HOOK) $(TOP_BACK_CONFIG) flow/fpb_top/route_post.tcl flow/scripts/via_resistance.tcl \
-  flow/fpb_top/grid_vias.tcl
+  flow/fpb_top/grid_vias.tcl flow/fpb_top/eco_hold.tcl
 TOP_BACK_INPUTS_6_1_merge := flow/fpb_top/final_rc.tcl
 TOP_BACK_STAGES := $(patsubst TOP_BACK_INPUTS_%,%,$(filter TOP_BACK_INPUTS_%,$(.VARIABLES)))
 TOP_BACK_FILES := $(sort $(foreach stage,$(TOP_BACK_STAGES),$(TOP_BACK_INPUTS_$(stage))))

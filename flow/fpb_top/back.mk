@@ -33,6 +33,12 @@ export HOLD_SLACK_MARGIN = 10
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_post.tcl
 export ROUTED_HOLD_MARGIN = 18
 export ROUTED_SETUP_MARGIN = 20
+# hold ECO on the AXI inputs that flat timing reads tighter, in ps of the top's own reading (flat timing read 11 to
+# 17 ps less on these paths), and a delay cell costs about 37 ps of setup at SS
+export ECO_HOLD_PORTS = m_axi_arready m_axi_rvalid
+export ECO_HOLD_TARGET_PS = 30
+export ECO_SETUP_FLOOR_PS = 50
+export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 
 # M8 and M9 carry the grid and have no resistance in the platform's values
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_rc.tcl

@@ -75,7 +75,9 @@ foreach cell [get_cells -hierarchical *] {
   set area [get_property $cell area]
   incr cells
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [get_property $cell name]]} {
+  # the repair's hold buffers and the routed top's hold ECO cells
+  set name [get_property $cell name]
+  if {[string match hold* $name] || [string match eco_hold* $name]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
   }
