@@ -7,11 +7,13 @@ give what the chip integration team needs to place, power, clock, reset, test an
 formats are those of the interface document, and the floorplan and clock tree those of the plan, sections "Top
 floorplan as built" and "Top clock tree as built".
 
-Every figure names the run that made it. Unless a row says otherwise, it comes from run r76, the last ``make signoff``
-from a clean checkout of commit ``463171c``, whose layouts are those of slice run r50 and top run r55 with the grid's
-full via arrays. The plain channel between the west and east slices is about to change, and the final figures will come
-from a later run. The tables therefore carry a run column, and the section "Updating the figures" names the file or
-target behind each of them.
+Every figure names the run that made it. Most come from run r88, which rebuilt both levels from the committed files
+with the layout flow of commit ``15bba0a``. In that layout the plain channel between the west and east slices holds
+repeaters and clock buffers. Runs r95 and r96 (``make signoff`` from a clean checkout of commit ``a29818a``) built the
+same layout with the hold ECO of "Interface timing" added, which changes no pin, no clock cell and no figure of the
+outline, and the timing, drop and scan figures come from them. The top's sign-off of r96 was still running when these
+notes were written (see "Open"). The tables carry a run column, and the section "Updating the figures" names the file
+or target behind each figure.
 
 Outline
 -------
@@ -24,42 +26,68 @@ Outline
      - run
    * - outline
      - 706.32 x 470.88 um (332,592 um2), a 3:2 rectangle
-     - r76
+     - r88
    * - origin
      - (0, 0) at the south-west corner of the outline, DEF units of 1,000 per um
-     - r76
+     - r88
    * - core
      - 704.376 x 469.8 um, rows from (0.972, 0.54) um at a height of 0.27 um
-     - r76
+     - r88
    * - ``u_slice0``, north-west
      - (220.464, 247.59) um, R0
-     - r76
+     - r88
    * - ``u_slice1``, north-east
      - (416.34, 247.59) um, MY
-     - r76
+     - r88
    * - ``u_slice2``, south-west
      - (220.464, 12.15) um, MX
-     - r76
+     - r88
    * - ``u_slice3``, south-east
      - (416.34, 12.15) um, R180
-     - r76
+     - r88
    * - slice outline
      - 183.924 x 199.26 um
-     - r76
+     - r88
+   * - plain channel
+     - x = 404.388 to 416.34 um (11.952 um), between ``u_slice0`` and ``u_slice1`` and between ``u_slice2`` and
+       ``u_slice3``
+     - r88
 
 The outline is derived in the layout flow from the abstracts of the slice and the SRAMs, and is larger than the 531 x
 354 um of the first estimate because the slice grew (plan, "Slice floorplan as placed"). The regions around the quad of
-slices are the west region of 220.4 um (camera path, APB registers, six row-window SRAMs and two mesh SRAMs), the north
+slices are the west region of 220.5 um (camera path, APB registers, six row-window SRAMs and two mesh SRAMs), the north
 strip of 24 um (AXI pins, pyramid writer and read arbiter), the east strip of 106 um (display merges and pins), the
-south strip of 12 um (clock root, reset and scan pins) and the spine of 36.2 um between the north and south slices.
+south strip of 12 um (clock root, reset and scan pins), the spine of 36.2 um between the north and south slices, and
+the plain channel of 12 um between the west and east slices.
 
-The plain channel between the west and east slices is described here as per the plan, since it will change. It is
-11.988 um wide, from x = 404.352 to 416.34 um, and holds a placement blockage over its whole length beside the slices
-(y = 12.15 to 211.41 um and 247.59 to 446.85 um), so it holds no cells. The fill broadcast's 263 nets run down its
-north half from the arbiter in the north strip to the spine, and so does the north region's clock feed, in one
-unbuffered run of 205 um. The clock trunk runs up its south half from the channel's south mouth to the quad centre. In
-the coming layout the channel will hold repeaters and clock buffers of the nets that run along it, on rows with their
-own taps, and will stay 12 um wide or less.
+The plain channel holds no function logic and no registers. Beside the slices (y = 12.15 to 211.41 um and 247.59 to
+446.85 um) it is an exclusive region whose only cells are the repeaters of the nets between the north strip and the
+spine, the clock buffers of the north region's clock feed, and taps and fill. It has 1,508 rows of its own, 754 beside
+each pair of slices, each of 183 sites from x = 405.432 to 415.314 um with a tap at both ends. The rows reach about
+2 um past the ends of the slices, and there they hold cells of the strips and the spine like any other row. One M7
+strap of each rail runs along the channel (plan, "Plain channel").
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells beside the slices
+     - count
+     - use
+     - run
+   * - repeaters
+     - 1,146 (772 ``BUFx8``, 308 ``BUFx4f``, 64 ``BUFx6f``, 2 ``BUFx12f``)
+     - 382 nets between the north strip and the spine: the fill broadcast's 263 nets from its stage at the channel's
+       north mouth to the one in the spine, and 119 others (the slices' requests, the arbiter's grants and the scan
+       chains' hops), 4 running south and 115 north
+     - r88
+   * - clock buffers
+     - 2 ``BUFx16f``
+     - the north region's clock feed, on the channel's centre line at y = 294.3 and 372.6 um, with a third at the
+       north mouth (y = 450.9 um)
+     - r88
+
+Every repeater stands in the north half, between ``u_slice0`` and ``u_slice1``. The south half holds taps and fill
+alone, and the clock trunk runs up it as before, from its buffer at the south mouth to the hub at the quad centre.
 
 Pins
 ----
@@ -79,32 +107,32 @@ flow and can move in a later run.
    * - west (x = 0)
      - M4
      - 159
-     - ``cam1_*`` at y = 212.2 to 230.9 um, ``apb_*`` at y = 228.7 to 255.0 um with ``pclk`` (y = 243.66 um) and
-       ``presetn`` (y = 246.44 um), ``cam0_*`` at y = 239.5 to 257.4 um
-     - r76
+     - ``cam1_*`` at y = 212.4 to 230.8 um, ``apb_*`` at y = 229.0 to 254.8 um with ``pclk`` (y = 243.756 um) and
+       ``presetn`` (y = 246.348 um), ``cam0_*`` at y = 239.2 to 257.4 um
+     - r88
    * - north (y = 470.88 um)
      - M5
      - 706
-     - the write channels over the west region at x = 17.9 to 220.4 um, the read channels beside the arbiter at
-       x = 330.4 to 417.6 um
-     - r76
+     - the write channels over the west region at x = 17.8 to 220.4 um, the read channels beside the arbiter at
+       x = 330.4 to 417.3 um
+     - r88
    * - east (x = 706.32 um)
      - M4
      - 136
-     - ``disp1_*`` at y = 205.6 to 218.0 um, ``disp0_*`` at y = 241.9 to 255.1 um
-     - r76
+     - ``disp1_*`` at y = 205.1 to 218.2 um, ``disp0_*`` at y = 241.8 to 254.8 um
+     - r88
    * - south (y = 0)
      - M5
      - 37
-     - ``rst_n`` (x = 98.89 um), ``scan_en`` (x = 156.2 um), ``scan_out[16:0]`` (x = 168.9 to 381.1 um), ``clk``
-       (x = 353.148 um), ``scan_in[16:0]`` (x = 229.2 to 411.0 um)
-     - r76
+     - ``rst_n`` (x = 96.972 um), ``scan_en`` (x = 156.3 um), ``scan_out[16:0]`` (x = 162.8 to 376.4 um),
+       ``scan_in[16:0]`` (x = 227.4 to 412.8 um), ``clk`` (x = 353.148 um)
+     - r88
 
 The inputs that the block never reads lie at the corners: ``apb_pstrb[3:0]``, ``cam0_tdata[31:30]`` and
 ``cam1_tdata[31:30]`` at the ends of the west edge, and ``m_axi_bid[3:0]`` at the west end of the north edge. The
 constant AXI write-address fields (ID, size, burst, lock, cache, protection and QoS) sit together at x = 218.5 to
-220.4 um. The supply pins ``VDD`` and ``VSS`` are the M9 straps of the grid, 42 of each, 1.8 um wide and the height of
-the core (see "Supply").
+220.4 um (r88). The supply pins ``VDD`` and ``VSS`` are the M9 straps of the grid, 42 of each, 1.8 um wide and the
+height of the core (see "Supply").
 
 Keep-out
 --------
@@ -115,7 +143,7 @@ spine between ``u_slice0`` and ``u_slice2``. The SoC must place its monitor unde
 the outline from the 167 to 187 um of the plan's first floorplan.
 
 It holds no cells and no taps (the rows through it are cut at its edges), and no shape on M1 to M6. In the final DEF of
-r76 the only shapes over it are M7 signal wires, the grid's M7, M8 and M9 straps and the grid's vias between M7 and M9.
+r88 the only shapes over it are M7 signal wires, the grid's M7, M8 and M9 straps and the grid's vias between M7 and M9.
 Note that the final DEF carries the keep-out as a placement blockage alone. The obstructions on M1 to M6 are in the
 floorplan's DEF (``build/fpb_top/place/2_floorplan.def``), so an abstract of the block must add them.
 
@@ -143,11 +171,11 @@ must place its bumps at these centres, or the drop must be analysed again.
    * - ``VDD``
      - 126 (14 columns of 9)
      - x = 38.372 + 50 i for i = 0 to 13, y = 25.54 + 50 j for j = 0 to 8
-     - r76
+     - r88
    * - ``VSS``
      - 126 (14 columns of 9)
      - x = 13.372 + 50 i for i = 0 to 13, y = 50.54 + 50 j for j = 0 to 8
-     - r76
+     - r88
 
 .. list-table::
    :header-rows: 1
@@ -156,16 +184,19 @@ must place its bumps at these centres, or the drop must be analysed again.
      - value
      - limit
      - run
-   * - static drop at the slices, top
-     - 1.98% on ``VDD``, 1.96% on ``VSS``, with each slice drawing the 80.2 mW of its own run
+   * - static drop, top, with each slice drawing the 80.2 mW of its own run
+     - 1.98% on ``VDD``, 1.96% on ``VSS``, at the slices
      - 2%
-     - r74 (r76 reads 1.98% on the worse rail)
+     - r96
    * - static drop, slice
      - 0.23%
      - 1%
-     - r76
+     - r88
 
-The specification shares 3% of static drop per rail as 2% in the top and 1% in the slice.
+The specification shares 3% of static drop per rail as 2% in the top and 1% in the slice. The top's drop of r96 counts
+each slice at the power of its own run, since ``make signoff`` runs the slice's sign-off first. The channel's
+repeaters and taps did not move it from the 1.98% of r74, the last layout without them. It leaves little to spare,
+so a change of the grid or of the slices' power must be analysed again.
 
 Layers
 ------
@@ -196,10 +227,12 @@ Clocks
 ------
 
 ``clk`` enters at its fixed pin at (353.148, 0.042) um on M5, at the middle of the south edge. A trunk of placed
-buffers runs from it to the plain channel's south mouth, and its last buffer drives the run up the channel to the hub
-at the quad centre. There the H-tree feeds the four slice clock pins, and a hub buffer for each of the top's five
-regions feeds that region's tree (plan, "Top clock tree as built"). ``pclk`` enters on the west edge at
-(0.042, 243.66) um on M4 and clocks the APB slave and its side of the crossings.
+buffers runs from it to the plain channel's south mouth, and its last buffer drives the run up the channel's south half
+to the hub at the quad centre. There the H-tree feeds the four slice clock pins, and hub buffers feed the trees of the
+west region, the spine, the east strip and the north strip. The north strip's feed runs up the channel's north half
+through its clock buffers, about 78 um apart. The south strip's hub stands at the trunk's foot beside the channel's
+south mouth (plan, "Top clock tree as built"). ``pclk`` enters on the west edge at (0.042, 243.756) um on M4 and
+clocks the APB slave and its side of the crossings.
 
 .. list-table::
    :header-rows: 1
@@ -211,44 +244,44 @@ regions feeds that region's tree (plan, "Top clock tree as built"). ``pclk`` ent
      - limit
      - run
    * - insertion delay, ``clk`` pin to the latest flop or SRAM clock pin
-     - 573.3 ps
-     - 456.0 ps
-     - 391.1 ps
+     - 573.6 ps
+     - 457.2 ps
+     - 394.2 ps
      - 595 ps
-     - r76 (flat)
-   * - clock latency of ``clk`` by sign-off
-     - 534 ps
-     - 423 ps
-     - 361 ps
+     - r88 (flat)
+   * - clock latency of ``clk`` by sign-off, the mean over the top's registers
+     - 539.6 ps
+     - 427.5 ps
+     - 365.2 ps
      -
-     - r76
+     - r88
    * - skew across ``clk``, SRAM clock pins included
-     - 91.1 ps
+     - 86.3 ps
+     - 74.6 ps
      - 71.6 ps
-     - 74.7 ps
      - 100 ps
-     - r76 (flat)
+     - r88 (flat)
    * - arrival at the four slice clock pins
-     - 306.7 to 309.2 ps
-     - 247.8 to 250.2 ps
-     - 215.8 to 218.0 ps
+     - 301.6 to 303.7 ps
+     - 245.9 to 247.8 ps
+     - 215.7 to 217.5 ps
      - 20 ps spread
-     - r76 (flat)
+     - r88 (flat)
    * - insertion delay of ``pclk``
-     - 179.0 ps
-     - 141.0 ps
-     - 119.4 ps
+     - 210.1 ps
+     - 161.8 ps
+     - 134.9 ps
      -
-     - r76 (flat)
+     - r88 (flat)
    * - skew across ``pclk``
-     - 10.8 ps
-     - 11.4 ps
-     - 11.5 ps
+     - 12.8 ps
+     - 5.0 ps
+     - 5.0 ps
      -
-     - r76 (flat)
+     - r88 (flat)
 
 The insertion delay at every slice and SRAM clock pin, at all three corners, is in the insertion-delay sheet
-``doc/clock_insertion.csv`` (``make insertion-sheet``, r55, equal to that of r76).
+``doc/clock_insertion.csv`` (``make insertion-sheet``, r88).
 
 The block assumes the following of the arriving clocks:
 
@@ -264,8 +297,8 @@ The block assumes the following of the arriving clocks:
 The port budgets of the top (see "Interface timing") count from the mean clock arrival at the block's registers. The
 SoC's registers on the other side of each interface are thus assumed to be clocked at that moment, about the clock
 latency above after the edge at the ``clk`` pin. The SoC's tree must reach the block's ``clk`` pin that much ahead of
-its own interface registers, or the budgets must be moved by the difference. The north strip's AXI port registers are
-clocked up to 51.4 ps before the mean at SS, against 47.2 ps allowed (r76, open).
+its own interface registers, or the budgets must be moved by the difference. Every port register of the top is clocked
+within 24.0 ps of the mean at SS, 17.3 ps at TT and 28.5 ps at FF, against 47.2 ps allowed (r88).
 
 Resets
 ------
@@ -307,8 +340,9 @@ a chain arrives inverted once for every flop.
 
 There are 17 chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chain ``n`` of 0 to 15 runs through the top's
 ``clk`` registers, chain ``n mod 4`` of slice ``n / 4`` and one last top register in a fence of its own in the south
-strip, beside ``scan_out[n]``. Chain 16 holds the ``pclk`` registers. The lengths are those of the scan shift
-simulation of the final netlists, which passed on every chain (r76, ``make scan-top``).
+strip, below the slice's scan output (x = 314.4 to 346.4 um and 491.7 to 523.7 um). Chain 16 holds the ``pclk``
+registers. The lengths are those of the stitching in the layout of r88, which the hold ECO of r95 did not change. The
+scan shift simulation (``make scan-top``) passes on all 17 chains of the final netlist of r95.
 
 .. list-table::
    :header-rows: 1
@@ -321,128 +355,128 @@ simulation of the final netlists, which passed on every chain (r76, ``make scan-
      - flops
      - output inverted
    * - 0
-     - 403.884
-     - 253.836
+     - 405.42
+     - 242.988
      - ``clk``
      - ``u_slice0`` 0
-     - 3,578
-     - no
+     - 3,577
+     - yes
    * - 1
-     - 403.596
-     - 241.068
+     - 280.044
+     - 251.052
      - ``clk``
      - ``u_slice0`` 1
      - 3,578
      - no
    * - 2
-     - 406.092
-     - 177.324
+     - 408.684
+     - 177.42
      - ``clk``
      - ``u_slice0`` 2
      - 3,578
      - no
    * - 3
-     - 400.524
-     - 168.876
+     - 401.772
+     - 168.78
      - ``clk``
      - ``u_slice0`` 3
      - 3,579
      - yes
    * - 4
-     - 403.692
-     - 211.596
+     - 412.812
+     - 211.5
      - ``clk``
      - ``u_slice1`` 0
      - 3,578
      - no
    * - 5
-     - 410.988
-     - 371.244
+     - 410.892
+     - 244.908
      - ``clk``
      - ``u_slice1`` 1
      - 3,578
      - no
    * - 6
-     - 399.18
-     - 373.548
+     - 404.172
+     - 250.572
      - ``clk``
      - ``u_slice1`` 2
      - 3,578
      - no
    * - 7
-     - 405.516
-     - 370.188
+     - 402.828
+     - 195.564
      - ``clk``
      - ``u_slice1`` 3
-     - 3,578
-     - no
-   * - 8
-     - 404.268
-     - 288.78
-     - ``clk``
-     - ``u_slice2`` 0
-     - 3,577
-     - yes
-   * - 9
-     - 403.212
-     - 287.34
-     - ``clk``
-     - ``u_slice2`` 1
-     - 3,578
-     - no
-   * - 10
-     - 408.876
-     - 279.276
-     - ``clk``
-     - ``u_slice2`` 2
-     - 3,572
-     - no
-   * - 11
-     - 404.748
-     - 282.06
-     - ``clk``
-     - ``u_slice2`` 3
      - 3,579
      - yes
+   * - 8
+     - 246.252
+     - 162.828
+     - ``clk``
+     - ``u_slice2`` 0
+     - 3,574
+     - no
+   * - 9
+     - 280.524
+     - 283.308
+     - ``clk``
+     - ``u_slice2`` 1
+     - 3,576
+     - no
+   * - 10
+     - 405.9
+     - 276.012
+     - ``clk``
+     - ``u_slice2`` 2
+     - 3,575
+     - yes
+   * - 11
+     - 398.892
+     - 284.076
+     - ``clk``
+     - ``u_slice2`` 3
+     - 3,572
+     - no
    * - 12
-     - 401.388
-     - 365.196
+     - 402.156
+     - 365.004
      - ``clk``
      - ``u_slice3`` 0
      - 3,578
      - no
    * - 13
-     - 403.308
-     - 374.988
+     - 403.116
+     - 370.092
      - ``clk``
      - ``u_slice3`` 1
-     - 3,576
+     - 3,578
      - no
    * - 14
-     - 280.716
-     - 381.132
+     - 400.908
+     - 375.372
      - ``clk``
      - ``u_slice3`` 2
      - 3,577
      - yes
    * - 15
-     - 398.988
-     - 379.5
+     - 400.044
+     - 376.428
      - ``clk``
      - ``u_slice3`` 3
-     - 3,572
-     - no
+     - 3,579
+     - yes
    * - 16
-     - 229.164
-     - 180.972
+     - 227.436
+     - 181.452
      - ``pclk``
      -
      - 857
      - yes
 
-The slice's chains hold 2,879, 2,879, 2,879 and 2,880 flops. The chains were stitched by location in the layout, so
-their lengths and order can change with any later layout. The simulation checks each chain's length and polarity in
-shift alone. Capture with ``scan_en`` at 0 has not been simulated, and no test patterns have been generated.
+The slice's chains hold 2,879, 2,879, 2,879 and 2,880 flops (r88). The chains were stitched by location in the
+layout, so their lengths and order can change with any later layout. The simulation checks each chain's length and
+polarity in shift alone. Capture with ``scan_en`` at 0 has not been simulated, and no test patterns have been generated.
 
 Note that ``scan_en`` is held constant by case analysis in both modes of the constraints, so no path from it is timed.
 The layout flow gives it a buffer tree, but the time it takes to settle at every register when it changes between shift
@@ -488,8 +522,15 @@ every port.
      - 5 ns
 
 ``rst_n`` and ``presetn`` are asynchronous and have no budget (see "Resets"). With these budgets, sign-off's worst slack
-over the whole top is +8.3 ps of setup and +16.4 ps of hold, and that of the flat assembly of the top and its four
-slices +0.9 ps at SS and +8.8 ps at FF (r76).
+over the whole top, which times the slices by their Liberty views, is +9.9 ps of setup at SS (from ``m_axi_wready``
+into the AXI writer) and +15.7 ps of hold at FF (r96). The flat assembly of the top and its four slices has +11.5 ps of
+setup at SS and +3.9 ps of hold at FF, with no endpoint failing (r96).
+
+The tightest inputs are ``m_axi_arready`` and ``m_axi_rvalid``, whose paths into the read arbiter close hold at FF with
+the least margin. The arbiter's flops are clocked late at FF, and read flat the budgets count from a register inside a
+slice, 10 to 12 ps earlier than the top register from which sign-off counts them. The routed top therefore carries 212
+delay cells of a hold ECO on these paths (plan, "Flat timing and clock targets"). Without them flat hold missed by
+3.4 ps (r88). The SoC must keep the minimum input delay of these two inputs at 0 or more.
 
 DRAM port
 ---------
@@ -546,10 +587,10 @@ port-budgets``) gives, for every slice port group in both modes, its input or ou
 the top's register stage on the other side and where it stands, and the worst flat slack through the slices' pins of
 that group, setup at SS and hold at FF.
 
-In r76 no path through a timed group fails. The least setup slack at SS in ``func`` is +88.1 ps
-into the display merges from the pixel outputs, and the least hold slack at FF is +38.7 ps from the status outputs into
-the frame controllers. Three groups have no timed path. The clock pin carries none, ``slice_id`` is tied by tie cells
-beside each slice, and ``scan_en`` is held constant by case analysis in both modes.
+In r88 no path through a timed group fails. The least setup slack at SS in ``func`` is +54.0 ps from the arbiter's
+request-ready outputs into the slices, and the least hold slack at FF is +23.5 ps from the status outputs into the
+frame controllers. Three groups have no timed path. The clock pin carries none, ``slice_id`` is tied by tie cells beside
+each slice, and ``scan_en`` is held constant by case analysis in both modes.
 
 Power
 -----
@@ -561,17 +602,20 @@ Power
      - value
      - run
    * - total, workload run (``test=workload,seed=1``, 20.8 us), ``func`` at TT
-     - 422 mW (8,790 nJ)
-     - r76
+     - 422.1 mW (8,791 nJ)
+     - r88, derived as the next row plus four times the one after it
+   * - the top without its slices, the same run
+     - 101.4 mW, of which 79.4 mW in its eight SRAMs and 22.0 mW in its own cells
+     - r88, from sign-off's power report and its SRAM power estimates
    * - each slice, from its own workload run
      - 80.2 mW, of which 59.6 mW in its eight SRAMs
-     - r76
+     - r88
    * - the top's 40 SRAMs together, slices' included
-     - about 318 mW (the top's eight SRAMs about 79.5 mW)
-     - r76, derived from sign-off's macro power
-   * - the top's own cells
-     - about 22 mW
-     - r76, derived
+     - about 318 mW
+     - r88, derived
+
+The top's sign-off of r88 ran before the slice's had written its report and gave the slices no power, so the total
+above is summed from the reports of both levels rather than read from one. That of r96 counts each slice at 80.16 mW.
 
 The power is given at TT alone, and no peak current or power at SS or FF has been analysed.
 
@@ -582,11 +626,11 @@ The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram7_2048x39`` models, whi
 Liberty view at TT alone. The following figures rest on them and are estimates until real memories replace them:
 
 * every timing figure on a path into or out of an SRAM, at SS and FF alike. The typical view takes twice the derate of
-  the cells (10%), and the fast corner of the layout flow and of the flat assembly reads a renamed copy of it. In r76
-  the flat assembly's paths into the SRAMs have +222.2 ps of setup at SS and +16.5 ps of hold at FF, and those out of
-  them +114.1 ps and +165.2 ps.
+  the cells (10%), and the fast corner of the layout flow and of the flat assembly reads a renamed copy of it. In r88
+  the flat assembly's paths into the SRAMs have +190.6 ps of setup at SS and +17.5 ps of hold at FF, and those out of
+  them +104.0 ps and +157.1 ps.
 * the hold into the SRAMs, which is met against the model's hold requirement by clocking their clock pins ahead of
-  their input registers, by 27 to 29 ps at FF in the slice (plan, "Slice clock tree as built").
+  their input registers, by 24.0 to 27.2 ps at FF in the slice in r88 (plan, "Slice clock tree as built").
 * about three quarters of the 422 mW, which is SRAM power from the models, and the static drop, which follows from it.
 * the outline and every size derived from it, since the SRAM abstracts (16.72 x 84 um and 20.33 x 166.6 um) set the
   slice's width, the west region and the SRAM rows.
@@ -596,15 +640,13 @@ The power and the drop are also figures of TT alone.
 Open
 ----
 
-* The top is not signed off (``SIGNOFF OPEN fpb_top``, r76). Two items stay open in ``signoff/pending``: seven pins of
-  the fill broadcast reach 353 ps of data slew at SS against the Liberty limit of 320 ps, and the north strip's AXI port
-  registers are clocked up to 51.4 ps before the port registers' mean at SS, against 47.2 ps.
-* The plain channel will hold repeaters and clock buffers, so the floorplan, clock tree, timing, drop and power figures
-  of these notes will be replaced by those of a later run.
-* The AXI read inputs into the arbiter and each chain's hop from ``scan_in`` across the south plain channel close with
-  windows of a few ps between setup at SS and hold at FF.
+* The top's full sign-off of r96 had not ended when these notes were written. Every check that had ended passed
+  (``slack``, ``electrical``, ``clocks``, ``lvs``, ``ir``, ``power``, ``mutants``, ``gatesim`` and 17 others), and
+  ``routing`` and ``drc`` were running. Until its verdict is printed the block is not signed off. The slice's
+  sign-off of r96 passed (``SIGNOFF PASS fpb_slice``, 28 checks).
+* ``drc`` draws 682 of the die's 3,408 windows with its default seed. The two further seeds were not run.
+* Flat hold at FF is +3.9 ps on the AXI read inputs, below the aim of 10 ps (see "Interface timing").
 * ``scan_en`` is not timed, capture is not simulated and no test patterns exist (see "Modes and scan").
-* Sign-off's DRC check ran on 682 of the die's 3,408 windows (r76).
 * The final DEF lacks the keep-out's obstructions on M1 to M6 (see "Keep-out").
 * The SoC's bumps must match the feed points of "Supply", and its monitor the keep-out.
 * The SRAMs are models, and every figure of "Estimates" changes with real memories.
@@ -617,8 +659,10 @@ Updating the figures
 
    * - figures
      - source in the build of a run
-   * - outline, slice placements, pins, keep-out, fences
+   * - outline, slice placements, pins, keep-out, fences, plain channel
      - ``build/fpb_top/final/fpb_top.def``
+   * - repeaters of the plain channel
+     - the global placement log, ``build/fpb_top/orfs/logs/asap7/fpb_top/base/3_3_place_gp.log``
    * - bumps and feed points
      - ``build/fpb_top/place/power_sources.tsv`` and ``signoff/fpb_top.power.toml`` (``make power-sources``)
    * - insertion delay, skew, slice pin spread
@@ -630,5 +674,6 @@ Updating the figures
      - ``doc/slice_port_budgets.csv`` (``make port-budgets BUDGET_RUN=rNN``)
    * - chains and their lengths
      - ``build/fpb_top/place/scan_chains.txt`` and the log of ``make scan-top``
-   * - sign-off slack, clock latency, power, drop, DRC windows
-     - ``build/signoff/fpb_top/report.json`` and ``build/signoff/fpb_slice/report.json``
+   * - sign-off slack, clock latency, port register skew, power, drop, DRC windows
+     - ``report.json`` in the sign-off folder of each level (``build/signoff/r88_top`` and
+       ``build/signoff/r88_slice`` for r88), and its ``timing``, ``power`` and ``ir`` reports

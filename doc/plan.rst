@@ -658,7 +658,10 @@ the routed top of run r85: 44 ps for the slices' flops, 51 for the west region, 
 spine, 4 for the south strip, whose feed starts at the trunk's foot, and 49 for the east strip. Balanced on the
 estimate alone, the regions came out 71 ps apart (r85); with the allowances their means at SS lie within 21 ps
 (r87). The north strip's feed runs up the channel's centre line with a repeater every 80 um or less, as the other
-regions' feeds run along the spine, so its delay scales between SS and FF as theirs does. A clock gate whose
+regions' feeds run along the spine. Its delay and theirs still scale less between SS and FF than the slices' trees,
+which are made of cells alone: at SS the arbiter's flops arrive 8.9 ps before the slices' mean, at FF 14.0 ps after it
+(r95). The port budgets count from a top register near the mean, so sign-off is not moved by this, but flat timing,
+whose mean the slices' flops set, reads the AXI read inputs' hold 11 to 17 ps tighter. A clock gate whose
 registers come out more than 9 ps after its region's mean moves up its region's tree. Each SRAM clock pin has a buffer of its own, fed from the net of its tree that brings it
 closest to 50 ps ahead of its region, with delay buffers where even the last net is too early. The mesh SRAMs aim
 25 ps later than that, since their short branches do not grow in routing as the regions do.
@@ -668,8 +671,8 @@ leaf buffers of the fenced registers in the north strip stood 60 to 80 um west o
 edge, with up to 103.5 ps of clock slew at TT (r41). A tree buffer whose sinks lie mostly in one fence now joins that
 fence's group and starts at their centre; the north strip's clock pins then see at most 60 ps at TT (r52).
 
-The figures below are from the flat assembly of run r55 with extracted parasitics, before the channel held repeaters;
-run r87's are in the run record (insertion 573.6 ps and skew 86.3 ps at SS, slice clock pins within 2.0 ps).
+The figures below are from the flat assembly of run r95 with extracted parasitics (``make clock-targets``). The
+clock tree of r95 is that of r87 and r88, since the hold ECO adds no clock cell.
 
 .. list-table::
    :header-rows: 1
@@ -678,24 +681,26 @@ run r87's are in the run record (insertion 573.6 ps and skew 86.3 ps at SS, slic
      - SS
      - FF
    * - arrival at the four slice clock pins
-     - 306.7 to 309.2 ps
-     - 215.8 to 218.0 ps
+     - 301.6 to 303.7 ps
+     - 215.7 to 217.5 ps
    * - mean arrival at the slices' flops and SRAM clock pins
-     - 539.9 ps
-     - 350.2 ps
-   * - mean arrival at the north strip's flops
-     - 489.3 ps
-     - 345.6 ps
+     - 534.6 ps
+     - 349.8 ps
+   * - mean arrival at the arbiter's flops
+     - 525.7 ps
+     - 363.8 ps
+   * - mean arrival at every sink
+     - 535.6 ps
+     - 352.8 ps
    * - insertion delay, latest flop
-     - 573.3 ps
-     - 391.1 ps
+     - 573.6 ps
+     - 394.2 ps
    * - skew, all flops and SRAM clock pins
-     - 91.1 ps
-     - 74.7 ps
+     - 86.3 ps
+     - 71.6 ps
 
-The latest flops are the pyramid builder's behind its clock gate in the west region. The earliest pins are the
-arbiter's address registers in the north strip at SS, and the configuration crossing's registers at FF; the slices' own
-SRAMs lead the slices' flops by 43 to 47 ps at SS by the slice's own tree.
+The latest flops are the pyramid builder's in the west region. The earliest pins are the slices' own SRAMs, which
+lead the slices' flops by the slice's own tree, and among the top's sinks the pyramid's row-buffer SRAMs.
 
 Flat timing and clock targets
 -----------------------------
@@ -706,14 +711,23 @@ corner (SS, TT and FF) and each mode runs in a session of its own with the top's
 count from the mean clock arrival of the whole assembly. A net that is driven, reaches a load and has no parasitics
 stops the run. The report gives the worst and total negative slack of setup and hold over all paths and over five
 groups, namely paths into the SRAM inputs, paths from the SRAM clock pins, paths through the slices' inputs, paths
-through their outputs, and the fill broadcast from the ``u_fill_pipe`` registers to the slices' fill registers.
+through their outputs, and the fill broadcast from the ``u_fill_pipe`` registers to the slices' fill registers. Any
+line of negative slack fails the check.
+
+Read flat, the port budgets count from a register inside a slice, 10 to 12 ps earlier at FF than the top register from
+which sign-off and the layout flow count them with the slices' views. The AXI read inputs ``m_axi_arready`` and
+``m_axi_rvalid`` feed the arbiter's flops, clocked late at FF, so their hold is the tightest of the block. After the
+routed repair, the top's flow puts a delay cell (``HB1xp67``) on each path from these two inputs whose hold, as the
+top reads it, is under 30 ps, at the last pin of the path that keeps 50 ps of setup at SS. The registers themselves
+are left alone, because the read data reaches them with far less setup. This took flat hold at FF from -3.4 to +3.9 ps
+with 212 cells, and flat setup at SS stayed at +11.5 ps (r95).
 
 The clock targets are measured on the same assembly at all three corners in the functional mode. The arrival at a pin
 is taken midway between its early and late rising edge, derates included, from the ``clk`` port. The insertion delay
 is the latest arrival at any flop or SRAM clock pin, and the skew is the latest less the earliest over all of them,
 the slices' included, so that the early SRAM clocks count against it. A slice clock pin is hierarchical, so its
 arrival is taken at the nearest cell input on the slice's clock net. Hold buffers are the cells that the router's
-hold repair inserted, whose names begin with ``hold``, counted by Liberty area against all standard cells of the top
-and the four slices. SLVT cells are those whose master ends in ``_SL``. The ``pclk`` domain's insertion delay and
+hold repair inserted, whose names begin with ``hold``, and the delay cells of the routed top's hold ECO (``eco_hold``),
+counted by Liberty area against all standard cells of the top and the four slices. SLVT cells are those whose master ends in ``_SL``. The ``pclk`` domain's insertion delay and
 skew are reported without a limit. The same arrivals give the sheet of insertion delays at every slice and SRAM clock
 pin.
