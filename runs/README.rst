@@ -740,3 +740,93 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - -
      - -
      - ``r81_mutant_cases.rst``
+   * - r88
+     - both
+     - ``15bba0a`` rebuilt
+     - full sign-off of both levels; flat timing
+     - sign-off +9.9; flat +11.7 / 0
+     - sign-off +12.6; flat -3.4
+     - 9
+     - 0
+     - -
+     - ``r88_axi_hold.rst``
+   * - r89
+     - top
+     - margin on every AXI input in the flow's constraints (not committed)
+     - routed; sign-off slack, electrical
+     - sign-off -13.7 / -397.9
+     - -
+     - -
+     - 0
+     - -
+     - ``r88_axi_hold.rst``
+   * - r90
+     - both
+     - ``43c150c``, clean checkout
+     - ``make signoff``, stopped in the top's sign-off
+     - slice sign-off +64.6
+     - slice sign-off +11.6
+     - -
+     - 0
+     - -
+     - ``r88_axi_hold.rst``
+   * - r91
+     - top
+     - last routed repair round with the margin (not committed)
+     - routed; sign-off slack, electrical, clocks pass
+     - sign-off +14.4; flat +7.0 / 0
+     - sign-off +13.6; flat -1.2
+     - -
+     - 0
+     - -
+     - ``r88_axi_hold.rst``
+   * - r92
+     - top
+     - hold ECO, last pin, 30 ps (not committed)
+     - routed; flat timing
+     - flat +11.5 / 0
+     - flat +3.9
+     - -
+     - 0
+     - -
+     - ``r88_axi_hold.rst``
+   * - r93
+     - top
+     - hold ECO, first pin, 36 ps (not committed)
+     - routed; flat timing
+     - flat +11.5 / 0
+     - flat -0.3
+     - -
+     - 0
+     - -
+     - ``r88_axi_hold.rst``
+   * - r94
+     - top
+     - hold ECO, last pin, 40 ps (not committed)
+     - routed; flat timing
+     - flat +8.8 / 0
+     - flat +4.0
+     - -
+     - 0
+     - -
+     - ``r88_axi_hold.rst``
+   * - r95
+     - top
+     - ``a29818a``
+     - routed; sign-off slack, electrical, clocks; flat timing; clock targets
+     - sign-off +9.9; flat +11.5 / 0
+     - sign-off +15.7; flat +3.9
+     - -
+     - 0
+     - -
+     - ``r88_axi_hold.rst``
+   * - r96
+     - both
+     - ``a29818a``, clean checkout
+     - ``make signoff``
+     - sign-off +9.9; flat +11.5 / 0
+     - sign-off +15.7; flat +3.9
+     - -
+     - 0
+     - -
+     - ``r88_axi_hold.rst``
