@@ -70,7 +70,7 @@ r91: a last routed repair round with the margin on the two inputs
 -----------------------------------------------------------------
 
 The margin moved to ``m_axi_arready`` and ``m_axi_rvalid`` only, in one more round of the routed repair after the
-usual one. The repair stopped at its setup margin ("more of -hold_margin would cost the setup margin"), since it again
+usual one. The repair stopped where more hold would have cost its setup margin, since it again
 buffered at the registers. Sign-off's ``slack``, ``electrical`` and ``clocks`` passed (setup +14.4, hold +13.6), but
 flat hold stayed at -1.2 ps on 2 endpoints and flat setup fell to +7.0. Rejected.
 
