@@ -157,4 +157,8 @@ channel held cells. The steps after the top's sign-off (its scan shift simulatio
 the insertion sheet and the four-state check) had not run; on r95's identical layout the first three pass and the
 insertion sheet equals the committed one.
 
-Not run: ``drc`` with two further seeds, since each takes about as long as the top's whole sign-off.
+``make handoff HANDOFF_RUN=r95`` built the hand-off views of both levels from r95's layout (the same as r96's) and
+read each LEF and Liberty back beside its netlist (``build/handoff/fpb_top/manifest.txt: 9 files, run r95``).
+
+Not run: ``drc`` with two further seeds, since each takes about as long as the top's whole sign-off, and the release
+run.
