@@ -11,9 +11,9 @@ Every figure names the run that made it. Most come from run r88, which rebuilt b
 with the layout flow of commit ``15bba0a``. In that layout the plain channel between the west and east slices holds
 repeaters and clock buffers. Runs r95 and r96 (``make signoff`` from a clean checkout of commit ``a29818a``) built the
 same layout with the hold ECO of "Interface timing" added, which changes no pin, no clock cell and no figure of the
-outline, and the timing, drop and scan figures come from them. The top's sign-off of r96 was still running when these
-notes were written (see "Open"). The tables carry a run column, and the section "Updating the figures" names the file
-or target behind each figure.
+outline, and the timing, drop and scan figures come from them. In r96 both levels passed sign-off (``SIGNOFF PASS
+fpb_slice`` and ``SIGNOFF PASS fpb_top``) with every other step of ``make signoff``. The tables carry a run column,
+and the section "Updating the figures" names the file or target behind each figure.
 
 Outline
 -------
@@ -602,8 +602,8 @@ Power
      - value
      - run
    * - total, workload run (``test=workload,seed=1``, 20.8 us), ``func`` at TT
-     - 422.1 mW (8,791 nJ)
-     - r88, derived as the next row plus four times the one after it
+     - 422.07 mW (8,791 nJ)
+     - r96, sign-off's record, with each slice at the power of its own run
    * - the top without its slices, the same run
      - 101.4 mW, of which 79.4 mW in its eight SRAMs and 22.0 mW in its own cells
      - r88, from sign-off's power report and its SRAM power estimates
@@ -614,8 +614,8 @@ Power
      - about 318 mW
      - r88, derived
 
-The top's sign-off of r88 ran before the slice's had written its report and gave the slices no power, so the total
-above is summed from the reports of both levels rather than read from one. That of r96 counts each slice at 80.16 mW.
+The top's sign-off of r96 counts each slice at the 80.16 mW of its own run. That of r88 ran before the slice's had
+written its report and gave the slices no power.
 
 The power is given at TT alone, and no peak current or power at SS or FF has been analysed.
 
@@ -640,10 +640,7 @@ The power and the drop are also figures of TT alone.
 Open
 ----
 
-* The top's full sign-off of r96 had not ended when these notes were written. Every check that had ended passed
-  (``slack``, ``electrical``, ``clocks``, ``lvs``, ``ir``, ``power``, ``mutants``, ``gatesim`` and 17 others), and
-  ``routing`` and ``drc`` were running. Until its verdict is printed the block is not signed off. The slice's
-  sign-off of r96 passed (``SIGNOFF PASS fpb_slice``, 28 checks).
+* The release run (``signoff run --release`` for each level) has not been made. Both levels pass sign-off in r96.
 * ``drc`` draws 682 of the die's 3,408 windows with its default seed. The two further seeds were not run.
 * Flat hold at FF is +3.9 ps on the AXI read inputs, below the aim of 10 ps (see "Interface timing").
 * ``scan_en`` is not timed, capture is not simulated and no test patterns exist (see "Modes and scan").

@@ -823,7 +823,7 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
    * - r96
      - both
      - ``a29818a``, clean checkout
-     - ``make signoff``
+     - ``make signoff``, every step passes; SIGNOFF PASS at both levels
      - sign-off +9.9; flat +11.5 / 0
      - sign-off +15.7; flat +3.9
      - -

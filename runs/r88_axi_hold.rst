@@ -137,11 +137,9 @@ own folder), its scan shift simulation, the top's layout, the floorplan checks a
 top's sign-off had passed 15 checks when the run was stopped, to give the machine to the same run on the hold ECO's
 commit. That layout is r88's, whose flat timing fails as above.
 
-r96 ran ``make signoff`` from a clean checkout of ``a29818a`` with ``SIGNOFF_JOBS=8``. The slice's layout, its full
-sign-off (``SIGNOFF PASS fpb_slice: 28 passed``) and its scan shift simulation passed. The top's layout came out
-identical to r95's (the same final DEF and netlist, by sha256), and the floorplan checks and the supply points passed.
-The top's sign-off had passed 25 checks and failed none when this record was written, with ``routing`` and ``drc``
-still running (``drc`` had drawn 77 of its 682 windows after 30 minutes):
+r96 ran ``make signoff`` from a clean checkout of ``a29818a`` with ``SIGNOFF_JOBS=8``, and every step passed in about
+three hours. The top's layout came out identical to r95's (the same final DEF and netlist, by sha256). The top's
+sign-off took 8,499 s, most of it in ``drc``:
 
 .. code-block:: text
 
@@ -151,11 +149,23 @@ still running (``drc`` had drawn 77 of its 682 windows after 30 minutes):
    PASS  clocks       16 of 16 items passed, 1869 s
    PASS  lvs          7 of 7 items passed, 2349 s
    PASS  ir           2 of 2 items passed, 3121 s
+   PASS  routing      6 of 6 items passed, 5108 s
+   PASS  drc          3 of 3 items passed, 8499 s
+           note: the deck ran on 682 of the die's 3408 windows; --seed draws others
+   SIGNOFF PASS fpb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+and ``make signoff``'s summary:
+
+.. code-block:: text
+
+   slice_layout pass, slice_signoff pass, slice_scan pass, top_layout pass, top_floorplan pass, top_power pass,
+   top_signoff pass, top_scan pass, flat_timing pass, clock_targets pass, insertion_sheet pass, xcheck pass
+   SIGNOFF PASS fpb_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fpb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The static drop with each slice drawing its own power is 1.98% on ``VDD`` and 1.96% on ``VSS``, as in r74 before the
-channel held cells. The steps after the top's sign-off (its scan shift simulation, flat timing, the clock targets,
-the insertion sheet and the four-state check) had not run; on r95's identical layout the first three pass and the
-insertion sheet equals the committed one.
+channel held cells. Flat timing gives +11.5 ps of setup at SS and +3.9 ps of hold at FF, and the clock targets pass
+as on r95. ``lock`` does not apply outside the project's own folder, and passes in it (r88).
 
 ``make handoff HANDOFF_RUN=r95`` built the hand-off views of both levels from r95's layout (the same as r96's) and
 read each LEF and Liberty back beside its netlist (``build/handoff/fpb_top/manifest.txt: 9 files, run r95``).
