@@ -587,10 +587,12 @@ port-budgets``) gives, for every slice port group in both modes, its input or ou
 the top's register stage on the other side and where it stands, and the worst flat slack through the slices' pins of
 that group, setup at SS and hold at FF.
 
-In r88 no path through a timed group fails. The least setup slack at SS in ``func`` is +54.0 ps from the arbiter's
-request-ready outputs into the slices, and the least hold slack at FF is +23.5 ps from the status outputs into the
-frame controllers. Three groups have no timed path. The clock pin carries none, ``slice_id`` is tied by tie cells beside
-each slice, and ``scan_en`` is held constant by case analysis in both modes.
+In r96 (the release's layout) no path through a timed group fails. The least setup slack at SS in ``func`` is +53.9 ps
+from the arbiter's request-ready outputs into the slices, and the least hold slack at FF is +23.5 ps from the status
+outputs into the frame controllers. Three groups have no timed path. The clock pin carries none, ``slice_id`` is tied by
+tie cells beside each slice, and ``scan_en`` is held constant by case analysis in both modes. The hold ECO of r95
+lowered the request outputs' setup slack from +156.2 to +124.8 ps (r88 against r96), and moved no other group by more
+than 0.1 ps.
 
 Power
 -----
