@@ -7,13 +7,14 @@ give what the chip integration team needs to place, power, clock, reset, test an
 formats are those of the interface document, and the floorplan and clock tree those of the plan, sections "Top
 floorplan as built" and "Top clock tree as built".
 
-Every figure names the run that made it. Most come from run r88, which rebuilt both levels from the committed files
-with the layout flow of commit ``15bba0a``. In that layout the plain channel between the west and east slices holds
-repeaters and clock buffers. Runs r95 and r96 (``make signoff`` from a clean checkout of commit ``a29818a``) built the
-same layout with the hold ECO of "Interface timing" added, which changes no pin, no clock cell and no figure of the
-outline, and the timing, drop and scan figures come from them. In r96 both levels passed sign-off (``SIGNOFF PASS
-fpb_slice`` and ``SIGNOFF PASS fpb_top``) with every other step of ``make signoff``. The tables carry a run column,
-and the section "Updating the figures" names the file or target behind each figure.
+Every figure names the run that made it. Most come from run r88, which rebuilt both levels from the committed files with
+the layout flow of commit ``15bba0a``. In that layout the plain channel between the west and east slices holds repeaters
+and clock buffers. Runs r95 and r96 (``make signoff`` from a clean checkout of commit ``a29818a``) built the same layout
+with the hold ECO of "Interface timing" added, which changes no pin, no clock cell and no figure of the outline, and the
+timing, drop and scan figures come from them. In r96 both levels passed sign-off (``SIGNOFF PASS fpb_slice`` and
+``SIGNOFF PASS fpb_top``) with every other step of ``make signoff``. Release 1.0 is that commit: in the same checkout,
+``signoff run --release`` passed at both levels (r97 for the slice, r99 for the top, with every figure equal to r96's).
+The tables carry a run column, and the section "Updating the figures" names the file or target behind each figure.
 
 Outline
 -------
@@ -642,8 +643,6 @@ The power and the drop are also figures of TT alone.
 Open
 ----
 
-* The release run (``signoff run --release`` for each level) has not been made. Both levels pass sign-off in r96.
-* ``drc`` draws 682 of the die's 3,408 windows with its default seed. The two further seeds were not run.
 * Flat hold at FF is +3.9 ps on the AXI read inputs, below the aim of 10 ps (see "Interface timing").
 * ``scan_en`` is not timed, capture is not simulated and no test patterns exist (see "Modes and scan").
 * The final DEF lacks the keep-out's obstructions on M1 to M6 (see "Keep-out").

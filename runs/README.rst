@@ -830,3 +830,53 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - 0
      - -
      - ``r88_axi_hold.rst``
+   * - r97
+     - slice
+     - ``a29818a``, clean checkout of r96
+     - ``signoff run --release``: SIGNOFF PASS, 28 passed
+     - sign-off +64.6 / 0
+     - sign-off +11.6
+     - -
+     - 0
+     - 8,589
+     - ``r97_release.rst``
+   * - r98
+     - top
+     - ``a29818a``, clean checkout of r96
+     - ``signoff run --release``, stopped at 1,545 s by the machine's memory with 22 checks passed; no verdict
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r97_release.rst``
+   * - r99
+     - top
+     - ``a29818a``, clean checkout of r96
+     - ``signoff run --release``: SIGNOFF PASS, 29 passed
+     - sign-off +9.9 / 0
+     - sign-off +15.7
+     - -
+     - 0
+     - 8,827
+     - ``r97_release.rst``
+   * - r100
+     - top
+     - ``a29818a``, clean checkout of r96
+     - ``signoff run --only drc --seed 2``: 682 further windows, no violation
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``r97_release.rst``
+   * - r101
+     - top
+     - ``a29818a``, clean checkout of r96
+     - ``signoff run --only drc --seed 3``: 682 further windows, no violation
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``r97_release.rst``
