@@ -14,7 +14,6 @@ r97: release run of ``fpb_slice``
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  slack        36 of 36 items passed, 929 s
    PASS  power        3 of 3 items passed, 1144 s
    PASS  bench        15 of 15 items passed, 1583 s
@@ -70,7 +69,6 @@ r99: release run of ``fpb_top``
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  electrical   13 of 13 items passed, 1038 s
    PASS  slack        36 of 36 items passed, 1055 s
    PASS  gatesim      24 of 24 items passed, 1194 s
@@ -96,7 +94,8 @@ r99: release run of ``fpb_top``
 Every figure and every item equals r96's: setup +9.9 ps (``m_axi_wready`` to the write path's order register), hold
 +15.7 ps, the static drop 1.9783% on ``VDD`` at ``u_slice1`` and 1.9643% on ``VSS`` at ``u_slice2`` against 2%, and the
 mutants 28 of 30 and 19 of 20 with the three survivors of r81. The draw of windows with the default seed is r96's
-(576,064 markers of stock rules in both), so this run's ``drc`` adds no window to r96's.
+(576,064 markers of stock rules in both), so this run's ``drc`` adds no window to r96's. As in r97, ``lock`` does not
+apply outside the project's own folder.
 
 r100 and r101: ``drc`` with seeds 2 and 3
 -----------------------------------------
