@@ -161,7 +161,10 @@ same hold figures and 252.5 ps or more of setup):
      - 1,052
 
 Every group but "all paths" reaches the aim. The hold of "all paths" is the AXI read inputs' window of
-``runs/r88_axi_hold.rst`` (+3.9 ps), which stays short of the aim, with its cause written there.
+``runs/r88_axi_hold.rst`` (+3.9 ps), which stays short of the aim, with its cause written there. The chains' first hops
+from ``scan_in`` have no group of their own. In ``shift`` at FF the 20 worst hold endpoints of ``clk``
+(``build/fpb_top/flat/paths_fast_shift.txt``) are all the arbiter's registers behind those inputs, at +3.9 to +9.8 ps,
+so every first hop from ``scan_in`` has at least +9.8 ps of flat hold; its exact figure was not read.
 
 README commands from the release checkout
 -----------------------------------------
