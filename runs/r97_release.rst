@@ -40,7 +40,8 @@ and 70%). The README had kept r81's figure of 30 of 30 until this record. The mu
 ``rise * g`` to 0 in the level-0 filter's vertical step, where the sum is ``{top, 5'b0} + rise * g + 512`` and the
 output takes bits 10 to 19. The first addend's five low bits are zero, so bits 0 to 4 of the sum are the product's own
 bits and never carry into bit 5. The mutant therefore changes no output under any inputs, and no case can catch it.
-Sign-off's own proof did not decide it within its time on the whole slice, so it stays a survivor there.
+Sign-off's own proof, on the whole slice, did not show this (its report names the mutant a survivor), so it stays one
+there.
 
 The stage was proved equivalent on its own, outside the project (not committed): the expression of the design, as
 written, against the same expression with bit 3 of the product forced to 0, for all 15-bit ``top``, 17-bit signed
