@@ -880,3 +880,13 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - 0
      - -
      - ``r97_release.rst``
+   * - r102
+     - slice
+     - ``a29818a``, clean checkout of r96, with the lock beside it
+     - ``signoff run --release``: SIGNOFF PASS, 29 passed, ``lock`` included
+     - sign-off +64.6 / 0
+     - sign-off +11.6
+     - -
+     - 0
+     - 8,589
+     - ``r97_release.rst``

@@ -1,4 +1,4 @@
-r97 to r101: release run of 1.0, and ``drc`` with two further seeds
+r97 to r102: release run of 1.0, and ``drc`` with two further seeds
 ===================================================================
 
 Release 1.0 is commit ``a29818a``: the RTL, constraints, layout flow and sign-off configuration from which r96 built
@@ -31,6 +31,23 @@ r97: release run of ``fpb_slice``
 
 The figures are those of r96's slice run. ``lock`` does not apply outside the project's own folder. In the same
 checkout, with the lock beside it, ``signoff lock`` gave ``LOCK PASS`` (0 of 2 locked files missing or changed).
+
+r102: the same release run of ``fpb_slice`` with the lock beside the checkout
+-----------------------------------------------------------------------------
+
+Once the other runs had ended, the slice's release run was made again in the same checkout with the lock beside it
+(``-j 8``, ``--out build/signoff_release_lock/fpb_slice``, 1,860 s). ``lock`` now ran and passed, and every other check
+and figure equals r97's, the survivor included:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1769 s
+   PASS  mutants      2 of 2 items passed, 1860 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fpb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run was not made again with the lock present: it takes about 2.6 hours.
 
 The slice's surviving mutant
 ----------------------------
