@@ -200,6 +200,7 @@ include flow/scan.mk
 include flow/clock_checks.mk
 include flow/handoff.mk
 include flow/budgets.mk
+include flow/eco.mk
 
 .PHONY: test cases check-cases early-top signoff
 

@@ -1,0 +1,123 @@
+{
+  "top": "fpb_top",
+  "files": [
+    "build/eco/src/rtl/fpb_pkg.sv",
+    "build/eco/src/rtl/apb_regs.sv",
+    "build/eco/src/rtl/axi_rd_arb.sv",
+    "build/eco/src/rtl/axi_wr.sv",
+    "build/eco/src/rtl/bilinear.sv",
+    "build/eco/src/rtl/cam_path.sv",
+    "build/eco/src/rtl/cam_rx.sv",
+    "build/eco/src/rtl/cfg_cross.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/coarse_stepper.sv",
+    "build/eco/src/rtl/collapse.sv",
+    "build/eco/src/rtl/coordinate_stepper.sv",
+    "build/eco/src/rtl/disp_merge.sv",
+    "build/eco/src/rtl/fetch_coarse.sv",
+    "build/eco/src/rtl/fetch_ctl.sv",
+    "build/eco/src/rtl/fetch_level.sv",
+    "build/eco/src/rtl/fill_pipe.sv",
+    "build/eco/src/rtl/fpb_slice.sv",
+    "build/eco/src/rtl/fpb_top.sv",
+    "build/eco/src/rtl/frame_ctl.sv",
+    "build/eco/src/rtl/gaze_weight.sv",
+    "build/eco/src/rtl/horizontal_filter.sv",
+    "build/eco/src/rtl/job_queue.sv",
+    "build/eco/src/rtl/mesh_interp.sv",
+    "build/eco/src/rtl/mesh_store.sv",
+    "build/eco/src/rtl/pix_out.sv",
+    "build/eco/src/rtl/pyr_build.sv",
+    "build/eco/src/rtl/request_cross.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/sample_coarse.sv",
+    "build/eco/src/rtl/sample_level.sv",
+    "build/eco/src/rtl/sample_queue.sv",
+    "build/eco/src/rtl/sampler.sv",
+    "build/eco/src/rtl/slice_src.sv",
+    "build/eco/src/rtl/sram_2048x39.sv",
+    "build/eco/src/rtl/sram_256x128.sv",
+    "build/eco/src/rtl/status_cross.sv",
+    "build/eco/src/rtl/status_gather.sv",
+    "build/eco/src/rtl/sync_2ff.sv",
+    "build/eco/src/rtl/toggle_cross.sv",
+    "build/eco/src/rtl/window_lane.sv",
+    "build/eco/src/rtl/write_stream.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fpb_tb",
+    "files": [
+      "build/eco/src/tb/apb_master.sv",
+      "build/eco/src/tb/axi_dram.sv",
+      "build/eco/src/tb/cam_source.sv",
+      "build/eco/src/tb/disp_sink.sv",
+      "build/eco/src/tb/fpb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=tilt5 +seed=2",
+      "+test=ramp +seed=3",
+      "+test=zoom_out +seed=4",
+      "+test=gaze_edge +seed=5",
+      "+test=bursts +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=reset_clk +seed=8",
+      "+test=reset_pclk +seed=9",
+      "+test=axi_err +seed=10",
+      "+test=mesh_write +seed=11",
+      "+test=cam_resync +seed=12"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/src/model/fpb_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_2048x39",
+    "fpb_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fpb_top/config.mk",
+    "sdc": [
+      "constraints/fpb_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
