@@ -201,6 +201,7 @@ include flow/clock_checks.mk
 include flow/handoff.mk
 include flow/budgets.mk
 include flow/eco.mk
+include flow/survivor.mk
 
 .PHONY: test cases check-cases early-top signoff
 

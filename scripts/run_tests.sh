@@ -31,6 +31,7 @@ step tools make --no-print-directory tools-check
 step model "${PYTHON:-/usr/bin/python3}" -m unittest discover -s model
 step cases make --no-print-directory check-cases
 step lock signoff lock
+step survivor make --no-print-directory prove-survivor prove-survivor-bad
 
 # the bench and mutant checks of both levels run beside the layout flow
 function_cores=$(( (threads + 1) / 2 ))
@@ -47,7 +48,7 @@ wait
 
 passed=0
 failed=0
-for name in tools model cases lock top_function slice_function xcheck slice_flow slice_early top_early; do
+for name in tools model cases lock survivor top_function slice_function xcheck slice_flow slice_early top_early; do
   verdict=FAIL
   seconds=0
   if [ -f "$log_dir/$name.status" ]; then
