@@ -15,6 +15,18 @@ SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_BL
 grep -E '^(Note|Warning).*FLOW-04[0-2]' $(4)/synth.log || true
 endef
 
+# Synthesis of the ECO's netlists, with the operators built as an earlier run of the same RTL built them, so that
+# the patched netlist keeps the released one's structure wherever the RTL did not change:
+# $(call synthesize_like,TOP,SOURCES,SDC,OUT,BLACKBOXES,LIBERTY,LEF,LIBRARY_DIR,CHOICES)
+define synthesize_like
+mkdir -p $(4)
+SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_BLACKBOXES='$(5)' \
+  SYNTH_LIBERTY='$(6)' SYNTH_LEF='$(7)' SYNTH_LIBRARY_DIR='$(8)' SYNTH_LIKE='$(9)' SYNTH_DONT_USE='$(ASAP7_DONT_USE)' \
+  SYNTH_THREADS=$(THREADS) $(SYNTH_EXE) $(TOOLS_DIR)/synth_eco.tcl > $(4)/synth.log 2>&1 \
+  || { tail -20 $(4)/synth.log; exit 1; }
+grep -E '^(Note|Warning).*FLOW-0(4[0-2]|63)' $(4)/synth.log || true
+endef
+
 # the layout tool runs the stock flow and our own scripts
 ORFS_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 layout = $(LAYOUT_EXE) -exit -no_splash
