@@ -219,7 +219,7 @@ diff -ruN orig/rtl/status_cross.sv new/rtl/status_cross.sv
  
    input  logic        pclk,
    input  logic        prst_n,
-@@ -16,14 +16,14 @@
+@@ -16,14 +16,15 @@
    output logic [1:0]  apb_cam_active,
    output logic [7:0]  apb_buf_active,
    output logic [31:0] apb_frames,
@@ -234,10 +234,11 @@ diff -ruN orig/rtl/status_cross.sv new/rtl/status_cross.sv
    logic             launch;
 -  logic [6:0]       errors_pending;
 +  logic [8:0]       errors_pending;
++  logic [8:0]       send_errors;
    logic [WIDTH-1:0] send_data;
    logic [WIDTH-1:0] recv_data;
    logic             recv_valid;
-@@ -32,7 +32,7 @@
+@@ -32,11 +33,13 @@
    logic [1:0]       next_cam_active;
    logic [7:0]       next_buf_active;
    logic [31:0]      next_frames;
@@ -246,7 +247,24 @@ diff -ruN orig/rtl/status_cross.sv new/rtl/status_cross.sv
  
    // error events gathered between two transfers
    assign launch = rst_n && send_idle;
-@@ -84,6 +84,6 @@
+-  assign send_data = {mesh_ready, rend_active, cam_active, buf_active, frames, errors_pending | error_events};
++  // the buffer-conflict flags of release 1.1 ride above the word of 1.0, whose bits keep their places
++  assign send_errors = errors_pending | error_events;
++  assign send_data = {send_errors[8:7], mesh_ready, rend_active, cam_active, buf_active, frames, send_errors[6:0]};
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -64,7 +67,8 @@
+     .recv_data  (recv_data)
+   );
+ 
+-  assign {next_mesh_ready, next_rend_active, next_cam_active, next_buf_active, next_frames, next_errors} = recv_data;
++  assign {next_errors[8:7], next_mesh_ready, next_rend_active, next_cam_active, next_buf_active, next_frames,
++          next_errors[6:0]} = recv_data;
+ 
+   // apb-side copy, showing reset values while the main domain is in reset
+   always_ff @(posedge pclk) begin
+@@ -84,6 +88,6 @@
      end
    end
  
