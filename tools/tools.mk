@@ -55,3 +55,6 @@ ROUTED_REPAIR_HOOK = $(abspath $(TOOLS_DIR)/routed_repair.tcl)
 
 # the router's own command for a net's layers, as a procedure that the layout scripts call
 NET_LAYERS_HOOK = $(abspath $(TOOLS_DIR)/net_layers.tcl)
+
+# the router's own functional ECO, as a procedure that the ECO's layout script calls
+ECO_NETLIST_HOOK = $(abspath $(TOOLS_DIR)/eco_netlist.tcl)
