@@ -56,15 +56,41 @@ diff -ruN orig/rtl/cam_path.sv new/rtl/cam_path.sv
    output logic         write_err,
  
    output logic [3:0]   m_axi_awid,
-@@ -91,6 +93,7 @@
+@@ -52,6 +54,7 @@
+   output logic         m_axi_bready
+ );
+ 
++  (* keep *) logic [1:0] cam_enable;
+   logic [1:0]       room;
+   logic [1:0]       drained;
+   logic [1:0]       writer_idle;
+@@ -77,6 +80,11 @@
+ 
+   assign drained = pyramid_idle & writer_idle;
+ 
++  // The frame-buffer guard gates each camera's enable, so that a refused first beat is discarded as one of a
++  // disabled camera. The gated enable is kept as a net of its own, so that the frame start behind it keeps the
++  // depth that it had without the guard.
++  assign cam_enable = cfg_cam_en & ~cfg_refuse;
++
+   // camera ports
+   cam_rx u_cam0 (
+     .clk            (clk),
+@@ -86,11 +94,12 @@
+     .tready         (cam0_tready),
+     .tlast          (cam0_tlast),
+     .tuser          (cam0_tuser),
+-    .cfg_enable     (cfg_cam_en[0]),
++    .cfg_enable     (cam_enable[0]),
+     .cfg_width      (cfg_cam_width),
      .cfg_height     (cfg_cam_height),
      .cfg_base       (cfg_wr_base0),
      .cfg_select     (cfg_wr_sel0),
-+    .cfg_refuse     (cfg_refuse[0]),
++    .cfg_refused    (cfg_cam_en[0] & cfg_refuse[0]),
      .room           (room[0]),
      .drained        (drained[0]),
      .pixel_valid    (pixel_valid[0]),
-@@ -106,7 +109,8 @@
+@@ -106,7 +115,8 @@
      .select         (wr_active_sel0),
      .active         (cam_active[0]),
      .frame_done     (cam_frame_done[0]),
@@ -74,15 +100,21 @@ diff -ruN orig/rtl/cam_path.sv new/rtl/cam_path.sv
    );
  
    cam_rx u_cam1 (
-@@ -122,6 +126,7 @@
+@@ -117,11 +127,12 @@
+     .tready         (cam1_tready),
+     .tlast          (cam1_tlast),
+     .tuser          (cam1_tuser),
+-    .cfg_enable     (cfg_cam_en[1]),
++    .cfg_enable     (cam_enable[1]),
+     .cfg_width      (cfg_cam_width),
      .cfg_height     (cfg_cam_height),
      .cfg_base       (cfg_wr_base1),
      .cfg_select     (cfg_wr_sel1),
-+    .cfg_refuse     (cfg_refuse[1]),
++    .cfg_refused    (cfg_cam_en[1] & cfg_refuse[1]),
      .room           (room[1]),
      .drained        (drained[1]),
      .pixel_valid    (pixel_valid[1]),
-@@ -137,7 +142,8 @@
+@@ -137,7 +148,8 @@
      .select         (wr_active_sel1),
      .active         (cam_active[1]),
      .frame_done     (cam_frame_done[1]),
@@ -99,7 +131,7 @@ diff -ruN orig/rtl/cam_rx.sv new/rtl/cam_rx.sv
    input  logic [11:0] cfg_height,
    input  logic [27:0] cfg_base,
    input  logic [1:0]  cfg_select,
-+  input  logic        cfg_refuse,
++  input  logic        cfg_refused,
  
    input  logic        room,
    input  logic        drained,
@@ -113,26 +145,7 @@ diff -ruN orig/rtl/cam_rx.sv new/rtl/cam_rx.sv
  );
  
    typedef enum logic [1:0] {
-@@ -53,6 +55,7 @@
-   logic [2:0]  phase;
- 
-   logic accept;
-+  logic first;
-   logic start;
-   logic beat;
-   logic line_end;
-@@ -65,7 +68,9 @@
- 
-   // beat classification
-   assign accept = tvalid & tready;
--  assign start = (state == IDLE) & accept & tuser & cfg_enable;
-+  // a first beat on the buffer that the guard refuses is discarded as that of a disabled camera
-+  assign first = (state == IDLE) & accept & tuser & cfg_enable;
-+  assign start = first & ~cfg_refuse;
-   assign beat = start | ((state == FRAME) & accept);
-   assign line_end = (state == FRAME) & at_last_column;
-   assign bad = beat & (((state == FRAME) & tuser) | (tlast != line_end));
-@@ -130,11 +135,13 @@
+@@ -130,11 +132,13 @@
        abandoned <= 1'b0;
        frame_done <= 1'b0;
        protocol_error <= 1'b0;
@@ -142,7 +155,7 @@ diff -ruN orig/rtl/cam_rx.sv new/rtl/cam_rx.sv
        state <= state_next;
        frame_done <= (state == FINISH) & (state_next == IDLE) & ~abandoned;
        protocol_error <= bad;
-+      refused <= first & cfg_refuse;
++      refused <= (state == IDLE) & accept & tuser & cfg_refused;
        if (beat) begin
          abandoned <= bad;
        end

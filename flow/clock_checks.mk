@@ -14,8 +14,9 @@ CLOCK_MAX_SLVT_SHARE := 35
 # the assembly, with $(1) the corner or the mode
 CLOCK_DIR ?= $(BUILD)/fpb_top/flat
 CLOCK_DESIGN ?= fpb_top
-CLOCK_NETLISTS ?= $(BUILD)/fpb_top/final/fpb_top.v $(SLICE_FINAL)/fpb_slice.v
-clock_spef = $(BUILD)/fpb_top/final/fpb_top.spef
+CLOCK_TOP_FINAL ?= $(BUILD)/fpb_top/final
+CLOCK_NETLISTS ?= $(CLOCK_TOP_FINAL)/fpb_top.v $(SLICE_FINAL)/fpb_slice.v
+clock_spef = $(CLOCK_TOP_FINAL)/fpb_top.spef
 CLOCK_BLOCK ?= fpb_slice
 CLOCK_SLICES ?= 4
 clock_block_spef = $(SLICE_VIEWS_DIR)/fpb_slice.spef

@@ -30,5 +30,6 @@ scan-slice:
 # The top reads the routed slice's netlist for its four slices.
 scan-top: NETLIST ?= $(BUILD)/fpb_top/final/fpb_top.v
 scan-top: CHAINS ?= $(BUILD)/fpb_top/place/scan_chains.txt
+scan-top: SCAN_TOP_OUT ?= $(BUILD)/fpb_top/scan
 scan-top:
-	$(call scan_shift,fpb_top,$(BUILD)/fpb_top/scan,--block fpb_slice $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS))
+	$(call scan_shift,fpb_top,$(SCAN_TOP_OUT),--block fpb_slice $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS))

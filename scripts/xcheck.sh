@@ -10,10 +10,11 @@ mkdir -p "$work"
 
 "${PYTHON:-/usr/bin/python3}" - "$work/files.f" <<'PYTHON'
 import json
+import os
 import sys
 from pathlib import Path
 
-design = json.loads(Path("designs/fpb_top.json").read_text())
+design = json.loads(Path(os.environ.get("XCHECK_DESIGN", "designs/fpb_top.json")).read_text())
 models = sorted(str(path) for path in Path("tb/models").glob("*.sv"))
 Path(sys.argv[1]).write_text("\n".join(models + design["files"] + design["bench"]["files"]) + "\n")
 PYTHON

@@ -84,3 +84,30 @@ scheme = "static"
 from = ["u_slice*.pix_data"]
 modes = ["func"]
 reason = "bits 31 and 30 of a slice's pixel are 0 by the pixel format and are tied low inside the slice, so the slice's timing view gives them no clock"
+
+# The ECO starts from the routed top of release 1.0 and must leave its pins, outline, placement and clock tree as
+# they were. Each exception is a cell that the ECO removes or a flop that it adds to the tree.
+[frozen]
+start = "build/fpb_top/final/fpb_top.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 is a functional ECO on the routed top of release 1.0: new cells are placed around the released ones, which stay where they were, and the new flops hang on leaves of the released tree"
+# removed: the released hold buffers and one buffer on nets whose pins the ECO changed (a scan hop that a new flop now
+# takes, say), and the ten new flops, which join the tree at the leaves of their neighbours
+except = ["hold13467", "hold13468", "hold13469", "hold19704", "hold21721", "hold22778", "hold23948", "hold25453",
+  "hold25720", "hold26904", "rebuffer6046",
+  "u_apb.errors[7]$_DFF_P_", "u_apb.errors[8]$_DFF_P_", "u_cam.u_cam0.refused$_DFF_P_", "u_cam.u_cam1.refused$_DFF_P_",
+  "u_status.error_events[7]$_DFF_P_", "u_status.error_events[8]$_DFF_P_", "u_status_cross.errors_pending[7]$_DFF_P_",
+  "u_status_cross.errors_pending[8]$_DFF_P_", "u_status_cross.u_cross.hold[53]$_DFFE_PP_",
+  "u_status_cross.u_cross.hold[54]$_DFFE_PP_"]
+
+# The patch's own synthesized count is taken as the cells that the patched netlist brings into the routed top: 52,
+# of which 10 are the new flops, 27 gates of the patched netlist and 15 gates that mend two signals. The ECO may add
+# at most twice that, its repair included. (The whole patched netlist has 499 cells more than the released one, most
+# of them from mapping the unchanged logic anew, which the ECO does not take.)
+[[goal]]
+figure = "cells_added"
+max = 104
+
+[[goal]]
+figure = "cells_moved"
+max = 0
