@@ -52,11 +52,14 @@ A reset of ``pclk`` alone (``presetn`` low, ``rst_n`` high):
 The buffer-conflict flags (``ERR`` bits 8:7, release 1.1) follow the same rules as the other ``ERR`` bits. A reset of
 ``pclk`` alone clears them with the rest of ``ERR``. Status transfers go on while the APB side is in reset, and
 the flags that a transfer brings are dropped until that reset is released, so a refusal that has not reached the
-APB side when ``presetn`` falls, or that comes while it is low, is lost with the rest of ``ERR``; the defaults that
-the reset writes disable both cameras, after which nothing is refused. A reset of ``clk`` alone keeps them as they stand, and a refusal that has not yet crossed when ``rst_n`` falls is
-lost with the rest of the main domain's state. No refusal can happen while the main domain is in reset, since the
-cameras accept no beat then; after either reset the guard judges the next first beat with the settings in force at
-that beat.
+APB side when ``presetn`` falls, or that comes while it is low, is lost with the rest of ``ERR``. The defaults that
+the reset writes disable both cameras, after which nothing is refused. A reset of ``clk`` alone keeps the flags in
+``ERR`` as they stand. A refusal that the status crossing has not yet taken when ``rst_n`` falls is lost with the
+rest of the main domain's state, and one that it has taken still arrives, since the crossing's word and its request
+are held until the transfer completes. Which of the two applies to a refusal less than 13 ``pclk`` cycles before
+``rst_n`` falls is not defined. A camera can still accept and refuse a first beat in the three ``clk`` cycles after
+``rst_n`` falls, before the reset reaches it. After either reset the guard judges the next first beat with the
+settings in force at that beat.
 
 While the logic behind a port is in reset the port accepts no transfer: ``cam*_tready``, ``m_axi_awvalid``,
 ``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_bready``, ``m_axi_rready`` and ``disp*_tvalid`` are low while the main
@@ -89,34 +92,43 @@ Camera ports
      - in
      - first pixel of a frame
 
-A frame is ``CAM_HEIGHT`` lines of ``CAM_WIDTH`` pixels in raster order. After a reset, and whenever intake is
-disabled or was disabled at the last frame start, the port accepts and discards beats until one has ``tuser`` set. That
-beat is pixel (0, 0) of a new frame. A frame is taken in only if ``CAM_EN`` of its camera is set when its first beat
-arrives and the frame-buffer guard does not refuse it. A beat with ``tuser`` inside a frame, a ``tlast`` on any pixel but the last of a line (the first pixel of a
-frame included), or a missing ``tlast`` sets the camera's protocol error flag. The frame is then abandoned: the port
-discards that beat and every beat up to the next ``tuser``, and the rows already written stay in DRAM. The first beat
-of a frame waits, with ``tready`` low, until every write of the previous frame has its response, so the blanking
-between frames must cover the write latency.
+A frame is ``CAM_HEIGHT`` lines of ``CAM_WIDTH`` pixels in raster order. After a reset, and whenever intake is disabled
+or was disabled at the last frame start, the port accepts and discards beats until one has ``tuser`` set. That beat is
+pixel (0, 0) of a new frame. A frame is taken in only if ``CAM_EN`` of its camera is set when its first beat arrives and
+the frame-buffer guard does not refuse it. A beat with ``tuser`` inside a frame, a ``tlast`` on any pixel but the last
+of a line (the first pixel of a frame included), or a missing ``tlast`` sets the camera's protocol error flag. The frame
+is then abandoned: the port discards that beat and every beat up to the next ``tuser``, and the rows already written
+stay in DRAM. The first beat of a frame waits, with ``tready`` low, until every write of the previous frame has its
+response, so the blanking between frames must cover the write latency.
 
-Frame-buffer guard (release 1.1). At the first beat of a frame of an enabled camera, the guard compares the buffer
-index that ``WR_SEL`` of that camera selects, as in force in the main domain in that cycle, with the buffers that the
-camera's own eye (camera 0 with eye 0, camera 1 with eye 1) reads or is about to read:
+Frame-buffer guard (release 1.1). At the first beat of a frame of an enabled camera, the guard compares the buffer index
+that ``WR_SEL`` of that camera selects, as in force in the main domain in that cycle, with the buffers that the camera's
+own eye (camera 0 with eye 0, camera 1 with eye 1) reads or is about to read:
 
 * the ``RD`` field of ``BUF_ACTIVE`` of that eye, while ``REND_ACTIVE`` of that eye is set (the frame being rendered);
 * ``RD_SEL`` of that eye as in force in the main domain, while ``RENDn_EN`` of that eye is set (the buffer that the
   eye's next frame will read).
 
-If either matches, the frame is refused. A refused frame is discarded as a frame of a disabled camera is: nothing of it
-is written to DRAM, ``CAM_ACTIVE`` stays low, ``FRAMES`` and the ``WR`` field of ``BUF_ACTIVE`` keep their values, the
-port keeps ``tready`` high and discards every beat up to the next ``tuser``, and that next ``tuser`` is judged again as a
-first beat. The refusal sets the camera's sticky buffer-conflict flag in ``ERR`` (bit 7 for camera 0, bit 8 for camera
-1), which reaches the APB side with the next status transfer. A frame of a disabled camera is never refused and sets
-no flag. With rendering disabled and the eye idle nothing is refused, so intake from the reset defaults (``WR_SEL``
-and ``RD_SEL`` both 0, rendering off) works. A frame that the guard has taken in is never stopped: a later write of
+If either matches, the frame is refused. The guard judges in the cycle in which the first beat is accepted (``tvalid``
+and ``tready`` high, after any wait for the previous frame's write responses), against the eye's state in the main
+domain in that cycle. ``BUF_ACTIVE`` and ``REND_ACTIVE`` show that state a few ``pclk`` cycles later, so software that
+reads them near an eye's frame boundary cannot tell which outcome a first beat will meet. Only buffer indices are
+compared, not addresses: the three buffers of an eye must not overlap (each spans 21 MB, ``0x150_0000`` bytes, from its
+base). A refused frame is discarded as a frame of a disabled camera is: nothing of it is written to DRAM, ``CAM_ACTIVE``
+stays low, ``FRAMES`` and the ``WR`` field of ``BUF_ACTIVE`` keep their values, the port keeps ``tready`` high and
+discards every beat up to the next ``tuser``, and that next ``tuser`` is judged again as a first beat. The refusal sets
+the camera's sticky buffer-conflict flag in ``ERR`` (bit 7 for camera 0, bit 8 for camera 1), which reaches the APB side
+with the next status transfer, at most 13 ``pclk`` cycles after the refused beat. That bound is one full four-phase
+handshake of the status crossing, which a refusal may just miss (four two-stage synchronizations and their registers,
+about 8 ``pclk`` and 8 ``clk`` cycles), and the request's synchronization into ``pclk`` of the next one (3 ``pclk``
+cycles). The beats of a refused frame, its first beat included, are not checked for protocol errors, so a refused first
+beat that carries ``tlast`` sets the buffer-conflict flag only. A frame of a disabled camera is never refused and sets
+no flag. With rendering disabled and the eye idle nothing is refused, so intake from the reset defaults (``WR_SEL`` and
+``RD_SEL`` both 0, rendering off) works. A frame that the guard has taken in is never stopped: a later write of
 ``BUF_SEL`` or ``CTRL``, or an eye that starts a frame on the camera's buffer while it is written, takes effect only at
 the camera's next first beat. A ``BUF_SEL`` write that reaches the main domain in the cycle of a first beat is judged
-with the values held in that cycle, which are also the values that the frame latches; the crossing changes all fields
-of ``BUF_SEL`` and ``CTRL`` in one cycle. The other eye's buffers are not compared: each eye has buffers of its own.
+with the values held in that cycle, which are also the values that the frame latches; the crossing changes all fields of
+``BUF_SEL`` and ``CTRL`` in one cycle. The other eye's buffers are not compared: each eye has buffers of its own.
 
 On lines of the source image that complete a level-1 output line (even lines from line 2 onwards, and the last line)
 the port accepts at most four beats in any five cycles. On other lines it accepts one beat a cycle. The pyramid is built
@@ -224,8 +236,10 @@ that is neither being displayed nor selected for display; the buffer indices in 
 Release 1.0 did not check this rule. From release 1.1 the frame-buffer guard (see "Camera ports") checks it at each
 camera frame start and refuses a frame that breaks it. A frame already taken in is not checked again, so an eye whose
 ``RD_SEL`` software points at the buffer that its camera is writing can still start a frame on it: software must not
-select a buffer for display while its camera writes into it. Writes of the camera and reads of the slices never meet
-on one address while that holds.
+select a buffer for display while its camera writes into it. To swap the roles of two buffers, software first moves
+``WR_SEL`` alone to a free buffer, waits until the ``WR`` field of ``BUF_ACTIVE`` shows it, and only then changes
+``RD_SEL`` or sets ``RENDn_EN``. Writes of the camera and reads of the slices never meet on one address while these
+rules hold.
 
 APB port
 --------

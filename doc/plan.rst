@@ -16,20 +16,26 @@ Levels and units
 
    * - level
      - instances
-     - planned cells
+     - cells after synthesis (first estimate)
      - SRAMs
    * - ``fpb_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 25,000 each
+     - 49,423 each (25,000)
      - 8 x ``fakeram_256x128``
    * - ``fpb_top`` (own logic)
      - one
-     - 14,000
+     - 36,689 (14,000)
      - 6 x ``fakeram7_2048x39``, 2 x ``fakeram_256x128``
    * - assembly
      -
-     - 114,000
+     - 234,381 (114,000)
      - 40
+
+The cell counts are those of the netlists of release 1.0 at ``WEIGHT_BITS`` of 5, which sign-off counts. The first
+estimates date from the plan, before the RTL was written. The design grew past them because the slice holds the
+neighbourhood registers and filters of three full-rate sampling paths and the top holds three copies of the
+configuration, write buffers of two beats for each of its six DRAM streams and the three-stage fill broadcast of 256
+bits.
 
 Slices 0 and 1 render eye 0 (left and right half of the display columns), slices 2 and 3 eye 1. A slice learns its
 number from the tie-off input ``slice_id``, so one netlist and one layout serve all four.
