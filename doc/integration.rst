@@ -556,8 +556,19 @@ following behaviour (interface document, sections "DRAM port" and "DRAM layout")
 
 Each eye has three frame buffers, whose base addresses (``BUF_BASE``) hold address bits 39:12 and are therefore aligned
 to 4 KB. A buffer holds level 0 at offset 0 (row pitch 8,192 bytes), level 1 at 16 MB (4,096 bytes) and level 2 at
-20 MB (2,048 bytes), whatever the configured image size, so each buffer spans 21 MB. Software must keep the camera's
-buffer apart from those being displayed, which the block does not check.
+20 MB (2,048 bytes), whatever the configured image size, so each buffer spans 21 MB, and the three buffers of an eye
+must not overlap.
+
+From release 1.1 a frame-buffer guard refuses a camera frame whose ``WR_SEL`` names the buffer that its eye is
+rendering from, or the ``RD_SEL`` in force while the eye's rendering is enabled (interface document, section "Camera
+ports"). A refused frame is discarded as one of a disabled camera: nothing is written, ``CAM_ACTIVE``, ``FRAMES`` and
+the ``WR`` field of ``BUF_ACTIVE`` stay as they were, and intake waits for the next ``tuser``. Each refusal sets the
+camera's sticky buffer-conflict flag, ``ERR`` bit 7 for camera 0 and bit 8 for camera 1, within 13 ``pclk`` cycles.
+They clear by writing 1, as the other ``ERR`` bits do, and a refusal in the same cycle as the clear wins. The guard
+compares buffer indices only, and it judges a frame at its first beat alone, so software must still not select for
+display a buffer that its camera is writing. To swap buffers, software moves ``WR_SEL`` first, waits for the ``WR``
+field of ``BUF_ACTIVE`` to show it, and then changes ``RD_SEL`` or sets ``RENDn_EN``. Release 1.0 has no guard, and
+its ``ERR`` bits 8:7 read 0.
 
 APB port
 --------

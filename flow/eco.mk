@@ -84,6 +84,8 @@ ECO_SETUP_MARGIN_PS := 20
 ECO_HOLD_MARGIN_PS := 18
 ECO_SETUP_FLOOR_PS := 40
 ECO_HOLD_CELL := HB1xp67_ASAP7_75t_R
+# The router's results follow its thread count, so the ECO runs at a fixed one.
+ECO_THREADS := 8
 
 eco-layout: $(ECO_VARIANT_RESULTS)/6_1_fill.odb
 
@@ -96,7 +98,7 @@ $(ECO_VARIANT_RESULTS)/6_1_fill.odb: $(ECO_TARGET) flow/fpb_top/eco.tcl $(ECO_NE
 	  ECO_BEHIND=$(ECO_LAYOUT)/behind.txt ECO_DIR=$(ECO_LAYOUT) FILL_CELLS='$(ECO_FILL_CELLS)' \
 	  VIA_RESISTANCE_TCL=flow/scripts/via_resistance.tcl ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
 	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_FLOOR_PS=$(ECO_SETUP_FLOOR_PS) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
-	  $(layout) -threads $(THREADS) flow/fpb_top/eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 \
+	  $(layout) -threads $(ECO_THREADS) flow/fpb_top/eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 \
 	  || { grep -E '^(ECO|Error|\[ERROR)' $(ECO_LAYOUT)/eco.log; exit 1; }
 	cp $(ECO_LAYOUT)/6_1_fill.odb $@
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/5_route.sdc $(@D)/
@@ -109,7 +111,7 @@ ECO_FINAL := $(ECO)/final
 eco-gds: $(ECO_FINAL)/fpb_top.gds $(ECO_FINAL)/fpb_top.spef
 
 $(ECO_FINAL)/fpb_top.gds: $(ECO_VARIANT_RESULTS)/6_1_fill.odb
-	$(ORFS_TOP_BACK) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(ORFS_TOP_BACK) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	mkdir -p $(@D)
 	cp $(ECO_VARIANT_RESULTS)/6_final.def $(@D)/fpb_top.def
 	cp $(ECO_VARIANT_RESULTS)/6_final.v $(@D)/fpb_top.v
@@ -135,3 +137,9 @@ eco-scan: $(ECO_FINAL)/fpb_top.gds
 .PHONY: eco-xcheck
 eco-xcheck: $(ECO_SRC)/applied
 	XCHECK_DESIGN=designs/fpb_top_eco.json XCHECK_DIR=$(ECO)/xcheck scripts/xcheck.sh
+
+# hand-off of release 1.1: the slice of 1.0 and the ECO'd top, with their views read back
+.PHONY: eco-handoff
+eco-handoff: $(ECO_FINAL)/fpb_top.spef
+	$(MAKE) --no-print-directory handoff TOP_FINAL=$(ECO_FINAL) HANDOFF=$(BUILD)/handoff_1_1 \
+	  HANDOFF_RUN='$(HANDOFF_RUN), release 1.1'
