@@ -84,18 +84,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=tilt5 +seed=2",
-      "+test=ramp +seed=3",
-      "+test=zoom_out +seed=4",
-      "+test=gaze_edge +seed=5",
-      "+test=bursts +seed=6",
-      "+test=backpressure +seed=7",
-      "+test=reset_clk +seed=8",
-      "+test=reset_pclk +seed=9",
-      "+test=axi_err +seed=10",
-      "+test=mesh_write +seed=11",
-      "+test=cam_resync +seed=12"
+      "+test=workload +seed=1 +cases=build/eco/src/tests/cases",
+      "+test=tilt5 +seed=2 +cases=build/eco/src/tests/cases",
+      "+test=ramp +seed=3 +cases=build/eco/src/tests/cases",
+      "+test=zoom_out +seed=4 +cases=build/eco/src/tests/cases",
+      "+test=gaze_edge +seed=5 +cases=build/eco/src/tests/cases",
+      "+test=bursts +seed=6 +cases=build/eco/src/tests/cases",
+      "+test=backpressure +seed=7 +cases=build/eco/src/tests/cases",
+      "+test=reset_clk,guard_reset_clk +seed=8 +cases=build/eco/src/tests/cases",
+      "+test=reset_pclk,guard_reset_pclk +seed=9 +cases=build/eco/src/tests/cases",
+      "+test=axi_err,guard_race +seed=10 +cases=build/eco/src/tests/cases",
+      "+test=mesh_write,guard_sweep +seed=11 +cases=build/eco/src/tests/cases",
+      "+test=cam_resync,guard_steps +seed=12 +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",
