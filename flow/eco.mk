@@ -74,22 +74,13 @@ $(ECO_TARGET): $(ECO_NETLIST) $(ECO)/start.sha256 scripts/eco_scan_target.py
 	  --chains $(TOP_PLACE)/scan_chains.txt --out $@ --chains-out $(ECO_LAYOUT)/scan_chains.txt \
 	  --behind-out $(ECO_LAYOUT)/behind.txt
 
-# the ECO on the routed top of 1.0, to its filled database, with the fill cells of the released top
-ECO_FILL_CELLS := $(foreach vt,R L,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
-  $(cell)_ASAP7_75t_$(vt)))
+# the ECO on the routed top of 1.0, to its filled database
+include flow/fpb_top/eco.mk
 ECO_VARIANT_RESULTS := $(TOP_WORK)/results/asap7/fpb_top/eco
-# Margins of the ECO's repair, in ps of the top's own reading on extracted parasitics, as for the released top's
-# repair after routing; a delay cell costs about 37 ps of setup at SS.
-ECO_SETUP_MARGIN_PS := 20
-ECO_HOLD_MARGIN_PS := 18
-ECO_SETUP_FLOOR_PS := 40
-ECO_HOLD_CELL := HB1xp67_ASAP7_75t_R
-# The router's results follow its thread count, so the ECO runs at a fixed one.
-ECO_THREADS := 8
 
 eco-layout: $(ECO_VARIANT_RESULTS)/6_1_fill.odb
 
-$(ECO_VARIANT_RESULTS)/6_1_fill.odb: $(ECO_TARGET) flow/fpb_top/eco.tcl $(ECO_NETLIST_HOOK) flow/eco.mk
+$(ECO_VARIANT_RESULTS)/6_1_fill.odb: $(ECO_TARGET) flow/fpb_top/eco.tcl $(ECO_NETLIST_HOOK) flow/fpb_top/eco.mk
 	mkdir -p $(@D)
 	SLOW_LIBS='$(TOP_SLOW_LIBS)' FAST_LIBS='$(TOP_FAST_LIBS)' START_ODB=$(TOP_FINAL)/fpb_top.odb \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LAYER_PARASITICS_FILE=flow/fpb_slice/parasitics.tcl MIN_ROUTING_LAYER=M2 \
