@@ -890,3 +890,34 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - 0
      - 8,589
      - ``r97_release.rst``
+   * - r103
+     - top
+     - ``e34c795``
+     - release 1.1: the ECO on the routed top of 1.0 (``make eco-gds``), 79 cells added, 11 removed, none moved;
+       flat timing clean at every corner and mode, clock targets 11 of 11, scan shift 17 chains, four-state check
+     - flat +11.4 / 0
+     - flat +3.9
+     - -
+     - 0
+     - -
+     - ``r103_eco.rst``
+   * - r104
+     - top
+     - ``e34c795``
+     - ``signoff run signoff/fpb_top_eco.toml --only frozen``: PASS 6 of 6 with the listed exceptions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r103_eco.rst``
+   * - r105
+     - top
+     - patched copy of ``b66f8f7`` and earlier versions of the test patch
+     - ``--only design,bench,coverage,mutants`` on the patched RTL: all pass, mutants 27 of 30 on the second version
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r103_eco.rst``
