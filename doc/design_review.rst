@@ -244,7 +244,8 @@ guard, the status gather, the crossing and ``ERR``. The findings below each come
        ``pclk`` synchronizer that has already sampled the request delivers the word after the fall. In the
        simulation, with ``rst_n`` falling 48 to 75 ``clk`` cycles after a refused first beat, the flag was in the
        hold register with the request up and not yet in ``ERR``, and ``ERR`` read ``0x080`` after the reset. At 44
-       to 47 cycles, with the request just raised, it was lost. A camera also still accepts, and can refuse, a first beat in the three cycles
+       to 47 cycles, with the request just raised, it was lost. A camera also still accepts, and can refuse, a
+       first beat in the three cycles
        after ``rst_n`` falls, before the internal reset acts.
      - minor
      - Reword the paragraph: a refusal still in the camera logic or the status gather when the main domain's
