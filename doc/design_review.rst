@@ -24,8 +24,9 @@ First review
        so ``req_valid``, ``pix_valid`` and ``sts_`` stay unknown. The pyramid builder's gate does the same. A reset of
        ``clk`` alone in mid-frame stopped a slice with reads outstanding.
      - critical
-     - Every functional clock-gate enable is forced on while its domain is in reset. Each reset is held for at least
-       16 cycles. A slice's gate closes only when it has no read outstanding.
+     - The enables of the slice, level-0 sampling and pyramid-builder gates are forced on while the main domain is in
+       reset (plan, "Clocks, resets and modes"). Each reset is held for at least 16 cycles. A slice's gate closes only
+       when it has no read outstanding.
      - four-state check from all-unknown with both resets low for 20 cycles; ``test=reset_clk``
    * - R2
      - With 120 cycles of read latency and 128 cycles a chunk, one chunk of look-ahead gives a chunk period of about

@@ -319,10 +319,10 @@ Resets
 
 Each reset enters a two-flop synchronizer of its own clock and is held inside for 16 further cycles after the
 synchronized release. Every register has a synchronous reset or none, so each clock must run while its reset is low, and
-each reset must be held low for at least 16 cycles of its own clock. The first transfer can be accepted 19 cycles after
-the reset pin rises. The slices leave reset one ``clk`` cycle after the top's main domain, through a register beside
-each slice. The constraints bound each reset pin to its synchronizer's first stage within 943 ps and check no hold
-there.
+each reset must be held low for at least 16 cycles of its own clock. The edge on which the first transfer can be
+accepted is given in the interface document, section "Clocks and resets". The slices leave reset one ``clk`` cycle
+after the top's main domain, through a register beside each slice. The constraints bound each reset pin to its
+synchronizer's first stage within 943 ps and check no hold there.
 
 The interface defines a reset of either domain alone, so no release order is required. A reset of ``clk`` alone keeps
 the APB registers, and the main domain takes the configuration again after the release. A reset of ``pclk`` alone
@@ -543,8 +543,8 @@ following behaviour (interface document, sections "DRAM port" and "DRAM layout")
   boundary.
 * Writes use ID 0, with at most 8 bursts outstanding. Write data follows the order of the write addresses, and the data
   of a burst may start before its address is accepted.
-* Reads carry ``ARID = {slice[1:0], level[1:0]}``, where level 3 is a mesh row. Bursts of different IDs may return in
-  any order and interleave their beats, but the bursts of one ID must return in order. A slice has at most 64 beats
+* Reads carry the ``ARID`` of the interface document, section "DRAM port". Bursts of different IDs may return in any
+  order and interleave their beats, but the bursts of one ID must return in order. A slice has at most 64 beats
   outstanding at each level.
 * ``m_axi_rready`` is high whenever the main domain is out of reset, so the block never holds back read data.
 * A read response of SLVERR or DECERR is passed on with its data. The slice that asked for it renders from that data
@@ -578,7 +578,8 @@ write of ``MESH_DATA3``, which commits a mesh word and holds ``apb_pready`` low 
 it. An access to an unmapped or unaligned address reads 0, completes with ``apb_pslverr`` and has no effect. Write
 strobes are ignored, so every write updates the whole register, and a write to a read-only register completes without
 error and has no effect. A mesh commit completes with ``apb_pslverr`` and no effect while the main domain is in reset or
-the eye's ``MESH_READY`` is clear. ``apb_pready`` is low while the APB side is in reset. The register map is in the
+the eye's ``MESH_READY`` is clear, and the interface document, section "APB port", gives the outcome of a commit
+issued just after a ``CTRL`` write. ``apb_pready`` is low while the APB side is in reset. The register map is in the
 interface document, section "Register map".
 
 Camera and display streams

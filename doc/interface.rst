@@ -29,7 +29,8 @@ Clocks and resets
      - APB reset, active low, asynchronous to ``pclk``. It is synchronized inside the block.
 
 Each reset must be held low for at least 16 cycles of its own clock. The block holds its internal reset for 16 further
-cycles after the synchronized reset rises, so the first transfer can be accepted 19 cycles after the reset pin rises.
+cycles after the synchronized reset rises, so the first transfer can be accepted on the 20th rising edge of its clock
+after the reset pin rises.
 
 A reset of ``clk`` alone (``rst_n`` low, ``presetn`` high):
 
@@ -39,7 +40,8 @@ A reset of ``clk`` alone (``rst_n`` low, ``presetn`` high):
   next frame boundary after the release. The configuration is also sent to the main domain again after the release.
 * ends every APB access that needs the main domain (a mesh word commit) with ``PSLVERR`` and no effect while the main
   domain is in reset. While it is in reset, ``STATUS`` reads ``MAIN_RESET`` as 1, and ``CAM_ACTIVE``, ``REND_ACTIVE``,
-  ``MESH_READY``, ``BUF_ACTIVE`` and ``FRAMES`` read 0 until the first status transfer after the reset.
+  ``MESH_READY``, ``BUF_ACTIVE`` and ``FRAMES`` read 0 until the first status transfer after the reset, and
+  ``BUF_ACTIVE`` reads 0 until each stream starts its next frame.
 
 A reset of ``pclk`` alone (``presetn`` low, ``rst_n`` high):
 
@@ -47,7 +49,8 @@ A reset of ``pclk`` alone (``presetn`` low, ``rst_n`` high):
   frame boundary of each stream. A frame in progress completes. The main domain takes the defaults about two ``pclk``
   cycles and three ``clk`` cycles after ``presetn`` falls, so a frame that ends within that time may still be followed
   by one more.
-* leaves the mesh SRAMs and the main-domain state untouched.
+* leaves the mesh SRAMs and the main-domain state untouched. A mesh word commit in progress when ``presetn`` falls may
+  or may not take effect.
 
 The buffer-conflict flags (``ERR`` bits 8:7, release 1.1) follow the same rules as the other ``ERR`` bits. A reset of
 ``pclk`` alone clears them with the rest of ``ERR``. Status transfers go on while the APB side is in reset, and
@@ -97,9 +100,11 @@ or was disabled at the last frame start, the port accepts and discards beats unt
 pixel (0, 0) of a new frame. A frame is taken in only if ``CAM_EN`` of its camera is set when its first beat arrives and
 the frame-buffer guard does not refuse it. A beat with ``tuser`` inside a frame, a ``tlast`` on any pixel but the last
 of a line (the first pixel of a frame included), or a missing ``tlast`` sets the camera's protocol error flag. The frame
-is then abandoned: the port discards that beat and every beat up to the next ``tuser``, and the rows already written
-stay in DRAM. The first beat of a frame waits, with ``tready`` low, until every write of the previous frame has its
-response, so the blanking between frames must cover the write latency.
+is then abandoned: the port discards that beat and every beat up to the next ``tuser``. What the frame wrote before the
+error stays in DRAM, and which of its groups were written is not defined. The first beat of a frame waits, with
+``tready`` low, until every write of the previous frame has its response, so the blanking between frames must cover the
+write latency. A beat without ``tuser`` between two frames is discarded, and like a first beat it may wait until the
+previous frame's writes have their responses.
 
 Frame-buffer guard (release 1.1). At the first beat of a frame of an enabled camera, the guard compares the buffer index
 that ``WR_SEL`` of that camera selects, as in force in the main domain in that cycle, with the buffers that the camera's
@@ -196,10 +201,11 @@ Every burst is INCR with 32-byte beats (``awsize`` and ``arsize`` 5), at most 16
 never crosses a 4 KB boundary. Writes use ID 0 and at most 8 outstanding bursts. Write data follows the order of the
 write addresses, and the data of a burst may start before its address is accepted.
 
-Reads carry ``ARID = {slice[1:0], level[1:0]}``. The DRAM may return the bursts of different IDs in any order and may
-interleave their beats. Bursts of one ID must return in order. ``m_axi_rready`` is high whenever the main domain is out
-of reset. A read response of SLVERR or DECERR is passed on with its data, and the slice that asked for it renders from
-that data and sets its read-error flag. A write response other than OKAY sets the write-error flag.
+Reads carry ``ARID = {slice[1:0], level[1:0]}``, where the level is 0 to 2. Mesh rows are read from the block's own mesh
+SRAMs and never on this port. The DRAM may return the bursts of different IDs in any order and may interleave their
+beats. Bursts of one ID must return in order. ``m_axi_rready`` is high whenever the main domain is out of reset. A read
+response of SLVERR or DECERR is passed on with its data, and the slice that asked for it renders from that data and sets
+its read-error flag. A write response other than OKAY sets the write-error flag.
 
 DRAM layout
 -----------
@@ -229,6 +235,7 @@ pyramid levels at fixed offsets, each with a fixed row pitch, whatever the confi
 
 Pixel ``(column c, row r)`` of level ``L`` lies at ``base + offset(L) + r * pitch(L) + 4 c``. A 256-bit beat carries
 the eight pixels of one column group, ``8g`` to ``8g + 7``, with pixel ``8g + k`` in bits ``32k + 31`` to ``32k``.
+Every pixel in DRAM, at each level, has the camera's format ``{2'b00, R, G, B}``.
 
 The camera of each eye writes into the buffer that ``WR_SEL`` selected when its frame started, and the two slices of an
 eye read from the buffer that ``RD_SEL`` selected when their frame started. Software gives the camera only a buffer
@@ -285,8 +292,7 @@ Register map
      - 0
      - bits 1:0 camera protocol error per camera, bits 3:2 read error per eye, bit 4 write error, bits 6:5 footprint
        clamp per eye, bits 8:7 buffer conflict per camera (a frame refused by the frame-buffer guard, release 1.1).
-       Sticky until written with 1. An error in the same cycle as the write that clears its bit wins. Bits 31:9
-       read 0.
+       Sticky until written with 1. An error in the same cycle as the write that clears its bit wins.
    * - ``0x010``
      - ``CAM_SIZE``
      - RW
@@ -348,16 +354,19 @@ Register map
      - one vertex each, ``{v[15:0], u[15:0]}``. A write of ``MESH_DATA3`` commits the four vertices to the mesh word
        that ``MESH_ADDR`` names and then adds 1 to its word field.
 
+Bits that the register map does not name read 0, and writes to them have no effect.
+
 Register writes reach the main domain through the configuration crossing (``CFG_BUSY`` high while a transfer is in
 flight, at most 6 ``pclk`` cycles). Each stream applies the configuration at its own frame boundary: a camera at
 its next ``tuser``, an eye when both of its slices have output the last pixel of the frame. Settings in force for a frame
 never change within it. A register written twice between two frame starts takes the last value.
 
 A mesh word commit completes with ``PSLVERR`` and no effect if the main domain is in reset, or if ``MESH_READY`` of that
-eye is clear. ``MESH_DATA3`` keeps the written value either way, and ``MESH_ADDR`` advances only after a commit that
-took effect. Its word field wraps from 255 to 0 and leaves the eye bit alone. To change a mesh, software clears ``RENDn_EN``, waits for ``MESH_READY``, writes the words and sets
-``RENDn_EN`` again. Because no slice reads the mesh of an idle eye, APB writes and slice reads never meet on a mesh
-SRAM.
+eye is clear. A commit issued before ``CFG_BUSY`` drops after a ``CTRL`` write that sets ``RENDn_EN`` either takes
+effect before that eye's next frame starts or is refused. ``MESH_DATA3`` keeps the written value either way, and
+``MESH_ADDR`` advances only after a commit that took effect. Its word field wraps from 255 to 0 and leaves the eye bit
+alone. To change a mesh, software clears ``RENDn_EN``, waits for ``MESH_READY``, writes the words and sets ``RENDn_EN``
+again. Because no slice reads the mesh of an idle eye, APB writes and slice reads never meet on a mesh SRAM.
 
 Mesh format
 ~~~~~~~~~~~

@@ -270,8 +270,11 @@ Clocks, resets and modes
 Uncertainty is 28 ps for setup and 8 ps for hold on both clocks, and the two clocks are asynchronous. Configuration
 crosses to ``clk`` as a held snapshot qualified by a synchronized toggle, and status and mesh commits cross the same
 way. Every register has a synchronous reset or none. ``rst_n`` and ``presetn`` are synchronized in their own domain
-and stretched by 16 cycles, so a reset passes every pipeline stage, and every functional clock-gate enable is forced
-on while its domain is in reset. The interface document states what a reset of each domain alone does.
+and stretched by 16 cycles, so a reset passes every pipeline stage. The enables of the clock gates of the slices, of
+their level-0 sampling paths and of the pyramid builders are forced on while the main domain is in reset. The three
+gates of each of the six write streams in ``axi_wr`` are not, since their enables are the packing strobes alone and
+only data registers without reset stand behind them. The interface document states what a reset of each domain alone
+does.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Every register is
 a scan register, each chain stays in one clock domain and no chain ends on a synchronizer's first stage. Clock gates
