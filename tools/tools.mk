@@ -9,7 +9,7 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 define synthesize
 mkdir -p $(4)
 SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_BLACKBOXES='$(5)' \
-  SYNTH_LIBERTY='$(6)' SYNTH_LEF='$(7)' SYNTH_LIBRARY_DIR=rtl SYNTH_DONT_USE='$(ASAP7_DONT_USE)' \
+  SYNTH_LIBERTY='$(6)' SYNTH_LEF='$(7)' SYNTH_LIBRARY_DIR='$(RTL_DIR)' SYNTH_DONT_USE='$(ASAP7_DONT_USE)' \
   SYNTH_THREADS=$(THREADS) $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(4)/synth.log 2>&1 \
   || { tail -20 $(4)/synth.log; exit 1; }
 grep -E '^(Note|Warning).*FLOW-04[0-2]' $(4)/synth.log || true
