@@ -16,7 +16,32 @@ include tools/tools.mk
 # router's own extraction made the north clock feed 43 ps faster than sign-off's.
 extract = openroad -exit -no_splash -threads 1
 
-RTL := $(wildcard rtl/*.sv)
+# The RTL, bench, model and cases of release 1.0 stay as they are. Each later change to them is a patch in eco/, and
+# the flow builds from the copy in build/src to which every patch is applied in order. The copy is made again whenever
+# a patch or a frozen file changes, and the target fails when a patch does not apply exactly.
+SRC := $(BUILD)/src
+RTL_DIR := $(SRC)/rtl
+SOURCE_PATCHES := eco/rtl.patch eco/tests.patch
+FROZEN_SOURCES := $(wildcard rtl/*.sv) $(shell find tb model tests -type f 2>/dev/null)
+RTL := $(addprefix $(RTL_DIR)/,$(notdir $(wildcard rtl/*.sv)))
+
+.PHONY: src
+src: $(SRC)/applied
+
+$(SRC)/inputs.sha256: $(SOURCE_PATCHES) $(FROZEN_SOURCES) FORCE
+	@$(call content_stamp,$@,$(SOURCE_PATCHES) $(FROZEN_SOURCES))
+
+$(SRC)/applied: $(SRC)/inputs.sha256
+	rm -rf $(SRC)/rtl $(SRC)/tb $(SRC)/model $(SRC)/tests $@
+	cp -r rtl tb model tests $(SRC)/
+	for patch in $(SOURCE_PATCHES); do \
+	  patch -d $(SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- --quiet < $$patch \
+	    || { echo "src: $$patch does not apply to the frozen files"; exit 1; }; \
+	done
+	touch $@
+
+$(RTL): $(SRC)/applied
+	@test -f $@
 
 # $(call content_stamp,STAMP,FILES,ACTION): STAMP holds the sha256 of FILES. It is written, after ACTION, only when
 # that changes, so that what depends on it is redone when its inputs' content changes, not their dates.
@@ -34,7 +59,7 @@ FORCE:
 # slice synthesis
 SLICE_SYNTH := $(BUILD)/fpb_slice/synth
 SLICE_NETLIST := $(SLICE_SYNTH)/fpb_slice.v
-SLICE_SOURCES ?= rtl/fpb_pkg.sv rtl/fpb_slice.sv
+SLICE_SOURCES ?= $(RTL_DIR)/fpb_pkg.sv $(RTL_DIR)/fpb_slice.sv
 SLICE_SDC := constraints/fpb_slice.func.sdc
 
 SLICE_SYNTH_INPUTS := $(RTL) $(SLICE_SOURCES) $(SLICE_SDC) $(TOOLS_DIR)/synth.tcl flow/asap7.mk
@@ -62,7 +87,7 @@ $(TOP_SYNTH)/inputs.sha256: $(TOP_SYNTH_INPUTS) FORCE
 	$(call content_stamp,$@,$(TOP_SYNTH_INPUTS))
 
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha256
-	$(call synthesize,fpb_top,rtl/fpb_pkg.sv rtl/fpb_top.sv,$(TOP_SDC),$(TOP_SYNTH),fpb_slice,\
+	$(call synthesize,fpb_top,$(RTL_DIR)/fpb_pkg.sv $(RTL_DIR)/fpb_top.sv,$(TOP_SDC),$(TOP_SYNTH),fpb_slice,\
 	  $(ASAP7_SLOW_LIBS) $(call macro_lib,fakeram_256x128) $(call macro_lib,fakeram7_2048x39),\
 	  $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lef,fakeram_256x128) $(call macro_lef,fakeram7_2048x39))
 
@@ -200,7 +225,6 @@ include flow/scan.mk
 include flow/clock_checks.mk
 include flow/handoff.mk
 include flow/budgets.mk
-include flow/eco.mk
 include flow/survivor.mk
 
 .PHONY: test cases check-cases early-top signoff
@@ -213,15 +237,18 @@ test:
 signoff:
 	THREADS=$(THREADS) PYTHON=$(PYTHON) scripts/signoff_all.sh
 
-# test cases written by the reference model
+# test cases written by the reference model; the committed cases of 1.0 and the patched ones must both equal what
+# their model writes
 cases:
 	$(PYTHON) model/gen_cases.py
 
-check-cases:
-	rm -rf $(BUILD)/ci/cases
+check-cases: $(SRC)/applied
+	rm -rf $(BUILD)/ci/cases $(BUILD)/ci/cases_patched
 	mkdir -p $(BUILD)/ci
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/ci/cases > $(BUILD)/ci/cases.log
 	diff -r -q $(BUILD)/ci/cases tests/cases
+	$(PYTHON) $(SRC)/model/gen_cases.py --out $(BUILD)/ci/cases_patched > $(BUILD)/ci/cases_patched.log
+	diff -r -q $(BUILD)/ci/cases_patched $(SRC)/tests/cases
 
 # sign-off's early checks of the top's constraints on its synthesized netlist
 early-top: $(TOP_NETLIST) $(SLICE_VIEWS)

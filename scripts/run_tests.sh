@@ -28,7 +28,9 @@ signoff_only() {
 }
 
 step tools make --no-print-directory tools-check
+step src make --no-print-directory src
 step model "${PYTHON:-/usr/bin/python3}" -m unittest discover -s model
+step model_patched "${PYTHON:-/usr/bin/python3}" -m unittest discover -s build/src/model
 step cases make --no-print-directory check-cases
 step lock signoff lock
 step survivor make --no-print-directory prove-survivor prove-survivor-bad
@@ -42,9 +44,6 @@ step slice_function signoff_only signoff/fpb_slice.toml lock,design,bench,mutant
 
 step xcheck env XCHECK_DIR="$log_dir/xcheck" scripts/xcheck.sh &
 
-# release 1.1: the patched copy of the frozen RTL and bench, and its lock, design and bench checks
-step eco_src make --no-print-directory eco-src
-step eco_function signoff_only signoff/fpb_top_eco.toml lock,design,bench "$log_dir/eco_function" "$function_cores" &
 step slice_flow make --no-print-directory ci-flow THREADS="$threads"
 step slice_early make --no-print-directory early-slice THREADS="$threads"
 step top_early make --no-print-directory early-top THREADS="$threads" SLICE_VIEW_SOURCE=placed
@@ -52,7 +51,8 @@ wait
 
 passed=0
 failed=0
-for name in tools model cases lock survivor top_function slice_function xcheck eco_src eco_function slice_flow slice_early top_early; do
+for name in tools src model model_patched cases lock survivor top_function slice_function xcheck slice_flow slice_early \
+    top_early; do
   verdict=FAIL
   seconds=0
   if [ -f "$log_dir/$name.status" ]; then

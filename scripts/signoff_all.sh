@@ -34,6 +34,7 @@ same_as_committed() {
   "$@" && git diff --exit-code -- "$committed"
 }
 
+step src make --no-print-directory src
 step slice_layout make --no-print-directory gds-slice views-slice THREADS="$threads"
 step slice_signoff signoff run signoff/fpb_slice.toml -j "$jobs"
 passed slice_layout && step slice_scan make --no-print-directory scan-slice
@@ -50,20 +51,9 @@ passed top_layout && step insertion_sheet same_as_committed doc/clock_insertion.
   make --no-print-directory -j 3 insertion-sheet PYTHON="$python"
 step xcheck env XCHECK_DIR="$log_dir/xcheck" scripts/xcheck.sh
 
-# release 1.1: the ECO on the routed top of 1.0, its sign-off and the project's own checks of the ECO'd top
-passed top_layout && step eco_layout make --no-print-directory eco-gds THREADS="$threads"
-passed eco_layout && step eco_signoff signoff run signoff/fpb_top_eco.toml -j "$jobs"
-passed eco_layout && step eco_scan make --no-print-directory eco-scan
-passed eco_layout && step eco_flat_timing make --no-print-directory -j 3 eco-flat-timing PYTHON="$python"
-passed eco_layout && step eco_clock_targets make --no-print-directory -j 3 eco-clock-targets PYTHON="$python"
-passed eco_layout && step eco_insertion_sheet same_as_committed doc/clock_insertion_eco.csv \
-  make --no-print-directory -j 3 eco-insertion-sheet PYTHON="$python"
-step eco_xcheck make --no-print-directory eco-xcheck
-
 failed=0
-for name in slice_layout slice_signoff slice_scan top_layout top_floorplan top_power top_signoff top_scan flat_timing \
-    clock_targets insertion_sheet xcheck eco_layout eco_signoff eco_scan eco_flat_timing eco_clock_targets \
-    eco_insertion_sheet eco_xcheck; do
+for name in src slice_layout slice_signoff slice_scan top_layout top_floorplan top_power top_signoff top_scan flat_timing \
+    clock_targets insertion_sheet xcheck; do
   verdict=FAIL
   if [ -f "$log_dir/$name.status" ]; then
     read -r verdict seconds < "$log_dir/$name.status"
@@ -71,5 +61,5 @@ for name in slice_layout slice_signoff slice_scan top_layout top_floorplan top_p
   [ "$verdict" = pass ] || failed=$((failed + 1))
   printf '%-20s %s\n' "$name" "$verdict"
 done | tee "$log_dir/summary.txt"
-grep -h '^SIGNOFF' "$log_dir"/slice_signoff.log "$log_dir"/top_signoff.log "$log_dir"/eco_signoff.log 2>/dev/null | tee -a "$log_dir/summary.txt"
+grep -h '^SIGNOFF' "$log_dir"/slice_signoff.log "$log_dir"/top_signoff.log 2>/dev/null | tee -a "$log_dir/summary.txt"
 ! grep -q FAIL "$log_dir/summary.txt"
