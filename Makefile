@@ -21,7 +21,7 @@ extract = openroad -exit -no_splash -threads 1
 # a patch or a frozen file changes, and the target fails when a patch does not apply exactly.
 SRC := $(BUILD)/src
 RTL_DIR := $(SRC)/rtl
-SOURCE_PATCHES := eco/rtl.patch eco/tests.patch
+SOURCE_PATCHES := eco/rtl.patch eco/tests.patch eco/mends.patch eco/mends_tests.patch
 FROZEN_SOURCES := $(wildcard rtl/*.sv) $(shell find tb model tests -type f 2>/dev/null)
 RTL := $(addprefix $(RTL_DIR)/,$(notdir $(wildcard rtl/*.sv)))
 

@@ -84,12 +84,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1 +cases=build/src/tests/cases",
+      "+test=workload,intake +seed=1 +cases=build/src/tests/cases",
       "+test=tilt5 +seed=2 +cases=build/src/tests/cases",
-      "+test=ramp +seed=3 +cases=build/src/tests/cases",
+      "+test=ramp,minify +seed=3 +cases=build/src/tests/cases",
       "+test=zoom_out +seed=4 +cases=build/src/tests/cases",
-      "+test=gaze_edge +seed=5 +cases=build/src/tests/cases",
-      "+test=bursts +seed=6 +cases=build/src/tests/cases",
+      "+test=gaze_edge,stale +seed=5 +cases=build/src/tests/cases",
+      "+test=bursts,err_events +seed=6 +cases=build/src/tests/cases",
       "+test=backpressure +seed=7 +cases=build/src/tests/cases",
       "+test=reset_clk,guard_reset_clk +seed=8 +cases=build/src/tests/cases",
       "+test=reset_pclk,guard_reset_pclk +seed=9 +cases=build/src/tests/cases",
