@@ -466,7 +466,7 @@ arbiter's output register.
      - no frame in progress and no read outstanding (low in the first cycle after reset)
    * - ``sts_read_err``, ``sts_clamp``
      - out
-     - sticky within a frame, cleared by ``cfg_start``: a fill beat arrived with ``fill_err``, a chunk's footprint was
+     - a one-cycle pulse for each fill beat that arrived with ``fill_err``, and for each chunk whose footprint was
        clamped
 
 A request is a run of ``req_len + 1`` beats of row ``req_row`` of a level, from column group ``req_group`` onwards. A

@@ -20,22 +20,22 @@ Levels and units
      - SRAMs
    * - ``fpb_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 49,423 each (25,000)
+     - 50,153 each (25,000)
      - 8 x ``fakeram_256x128``
    * - ``fpb_top`` (own logic)
      - one
-     - 36,689 (14,000)
+     - 38,599 (14,000)
      - 6 x ``fakeram7_2048x39``, 2 x ``fakeram_256x128``
    * - assembly
      -
-     - 234,381 (114,000)
+     - 239,211 (114,000)
      - 40
 
-The cell counts are those of the netlists of release 1.0 at ``WEIGHT_BITS`` of 5, which sign-off counts. The first
+The cell counts are those of the netlists of release 1.1 at ``WEIGHT_BITS`` of 5, which sign-off counts. The first
 estimates date from the plan, before the RTL was written. The design grew past them because the slice holds the
 neighbourhood registers and filters of three full-rate sampling paths and the top holds three copies of the
-configuration, write buffers of two beats for each of its six DRAM streams and the three-stage fill broadcast of 256
-bits.
+configuration, write buffers of four beats for each camera's level-0 stream and two for its level-1 and level-2 streams,
+and the three-stage fill broadcast of 256 bits.
 
 Slices 0 and 1 render eye 0 (left and right half of the display columns), slices 2 and 3 eye 1. A slice learns its
 number from the tie-off input ``slice_id``, so one netlist and one layout serve all four.
@@ -55,7 +55,8 @@ number from the tie-off input ``slice_id``, so one netlist and one layout serve 
        SRAMs per eye
    * - ``axi_wr``
      - top
-     - packs level 0, 1 and 2 pixels eight to a beat and writes them in bursts of up to 16 beats
+     - packs level 0, 1 and 2 pixels eight to a beat and writes them in bursts of up to 16 beats, holding four beats
+       of level 0 and two of levels 1 and 2 for each camera
    * - ``axi_rd_arb``
      - top
      - round-robin over the slices' requests, AXI reads, mesh reads, fill broadcast
@@ -231,14 +232,21 @@ A level-0 beat of row ``r`` writes its even-column pixels into bank ``(r & 1, 0)
 4`` to ``8g + 7`` into ``u_win2``, at the same address. A chunk whose footprint at some level needs more rows or beats
 than a slot holds (16 rows in the row table) is split into halves, down to 16 pixels. Below that the sample
 coordinates are clamped into the footprint that was fetched, the chunk's pixels are not specified, and ``sts_clamp``
-is set. Meshes that magnify and tilt rows by at most 5 degrees never come near this.
+pulses. Meshes that magnify and tilt rows by at most 5 degrees never come near this.
 
-Fill writes have priority over sampler reads. The sampler keeps the last word read from each window SRAM for each of
-the two rows of its neighbourhood, and reads again only when the neighbourhood leaves that word. When a read that it
-needs meets a fill write, the sampler waits until the SRAM is free, which during a burst of fill beats can be the length
-of the burst. Levels 1 and 2 share one read path and one filter, and take turns sample by sample. Together they need
-0.75 samples per output pixel, and a sample is taken only with a place already reserved in its own output queue, so a
-stall of one stream never blocks the other.
+A chunk's level-2 pieces all take their slots before its level-1 pieces, and collapse takes at most three level-2
+samples of a chunk before it needs the chunk's first level-1 sample. With pieces of 16 pixels, up to 16 level-2
+samples must leave their slots before the walker reaches the chunk's level-1 pieces, so the sampler's level-2 output
+queue holds 16 samples. Its level-1 queue holds 8, since collapse takes all but the last level-1 sample of a chunk
+without waiting for the next chunk's level 2.
+
+Fill writes have priority over sampler reads. The sampler keeps the last word read from each window SRAM for each of the
+two rows of its neighbourhood, and reads again only when the neighbourhood leaves that word. A read that is still
+waiting for the SRAM counts as the word held, so that the next sample does not take the word that it will replace. When
+a read that it needs meets a fill write, the sampler waits until the SRAM is free, which during a burst of fill beats
+can be the length of the burst. Levels 1 and 2 share one read path and one filter, and take turns sample by sample.
+Together they need 0.75 samples per output pixel, and a sample is taken only with a place already reserved in its own
+output queue, so a stall of one stream never blocks the other.
 
 Schedule
 ~~~~~~~~
@@ -269,12 +277,11 @@ Clocks, resets and modes
 
 Uncertainty is 28 ps for setup and 8 ps for hold on both clocks, and the two clocks are asynchronous. Configuration
 crosses to ``clk`` as a held snapshot qualified by a synchronized toggle, and status and mesh commits cross the same
-way. Every register has a synchronous reset or none. ``rst_n`` and ``presetn`` are synchronized in their own domain
-and stretched by 16 cycles, so a reset passes every pipeline stage. The enables of the clock gates of the slices, of
-their level-0 sampling paths and of the pyramid builders are forced on while the main domain is in reset. The three
-gates of each of the six write streams in ``axi_wr`` are not, since their enables are the packing strobes alone and
-only data registers without reset stand behind them. The interface document states what a reset of each domain alone
-does.
+way. Every register has a synchronous reset or none. ``rst_n`` and ``presetn`` are synchronized in their own domain and
+stretched by 16 cycles, so a reset passes every pipeline stage. The enables of the clock gates of the slices, of their
+level-0 sampling paths and of the pyramid builders are forced on while the main domain is in reset. The gates of the six
+write streams in ``axi_wr`` are not, since their enables are the packing strobes alone and only data registers without
+reset stand behind them. The interface document states what a reset of each domain alone does.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Every register is
 a scan register, each chain stays in one clock domain and no chain ends on a synchronizer's first stage. Clock gates
@@ -399,9 +406,15 @@ Budgets
    * - display throughput
      - 4 pixels a cycle peak, 2.51 needed
      - 2 eyes x 3840 x 3840 x 90 Hz = 2.65 Gpx/s, which is 2.51 pixels a cycle at 1.06 GHz, or 0.63 per slice
+   * - DRAM latency
+     - 120 cycles
+     - assumed by every figure below and by the testbench: a read takes 120 cycles from its address to its first
+       beat, and a write response comes 120 cycles after the last data beat of its burst
    * - camera intake
-     - 0.72 pixels a cycle needed, at least 1.6 available
-     - 2 x 2048 x 2048 x 90 Hz at 1.06 GHz; each port takes one beat a cycle, four in five on half the lines
+     - 0.72 pixels a cycle needed, about 1.17 available
+     - 2 x 2048 x 2048 x 90 Hz at 1.06 GHz. Each port takes one beat a cycle, and the writes bound the rest: 8
+       bursts outstanding, each about 125 cycles from address to response, and 0.055 bursts a pixel (level 0 in
+       bursts of 4 beats, level 1 of 2, level 2 of 1)
    * - DRAM writes
      - about 0.12 beats a cycle
      - 0.72 pixels a cycle x 1.33 (levels 1 and 2 add a third) / 8 pixels a beat
