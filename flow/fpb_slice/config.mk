@@ -23,7 +23,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_SRAM_LIBS)
 
 # floorplan
 export CORE_WIDTH_UM = 182
-export TARGET_UTILIZATION = 54
+# the mended netlist is 1% larger than the released one, and at 54% its outline would pass the specification's
+# 36,700 um2 (36,947 um2, r108)
+export TARGET_UTILIZATION = 54.5
 export TAP_DISTANCE_UM = 25
 export PRE_FLOORPLAN_TCL = $(SCRIPT_DIR)/core_size.tcl
 export POST_FLOORPLAN_TCL = $(SCRIPT_DIR)/scan_swap.tcl
