@@ -15,6 +15,10 @@ export TOP_CLOCK_ALLOWANCE_PS = 14
 # the regional trees grew, which made their lead about 75 ps and the skew across the domain 110.7 ps at SS. They aim
 # this much closer to their region's estimate.
 export SRAM_CLOCK_ALLOWANCE_PS = 25
+# registers whose clock comes later by this many delay buffers on their leaf nets (two put them 29 ps over the
+# insertion target, r114)
+export LATE_CLOCK_CELLS = u_cam.u_axi_wr.m_axi_wdata*
+export LATE_CLOCK_BUFFERS = 1
 # Routing adds more to some regions' clock than the placement's estimate foretells: the long feeds grow most, the
 # south region's feed at the trunk's foot least. Measured on the routed top against the estimate that balanced it
 # (r85), in ps at SS; the tree is the slices' flops.
@@ -39,6 +43,12 @@ export ECO_HOLD_PORTS = m_axi_arready m_axi_rvalid
 export ECO_HOLD_TARGET_PS = 30
 export ECO_SETUP_FLOOR_PS = 50
 export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
+# flat ECO against the assembly's flat reading, in ps: hold misses below the target get a delay cell where setup at
+# SS keeps the floor in both readings; the port whose first point gives the clock arrival behind the budgets
+export FLAT_ECO_TARGET_PS = 5
+export FLAT_ECO_FLOOR_PS = 55
+export FLAT_ECO_PORT = m_axi_wready
+export FLAT_SDC_DIR = $(FLOW_DIR)/../constraints
 
 # M8 and M9 carry the grid and have no resistance in the platform's values
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_rc.tcl

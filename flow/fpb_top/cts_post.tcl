@@ -283,6 +283,18 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x12
     }
     lappend candidates [[[$driver getInst] findITerm A] getNet]
   }
+  # A clock gate's own output net is left out: the gate is weak, and the wire to an SRAM far from it slowed every
+  # register behind the pyramid builder's gate by about 100 ps after routing (r108).
+  set free {}
+  foreach net $candidates {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend free $net
+    }
+  }
+  if {[llength $free]} {
+    set candidates $free
+  }
   set box [$iterm getBBox]
   set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name] \
     -location [list [expr {[$box xMin] / double($dbu) - 2}] [expr {[$box yMin] / double($dbu)}]] \
@@ -317,6 +329,23 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x12
     [rise_arrival $pin slow] [$best getName] $delays [dict get $means [region {*}[$inst getLocation]]]]
 }
 set_dont_touch [get_cells clk_sram*]
+
+# The write data registers load on m_axi_wready, which reaches all 256 of them through their load enable, and flat
+# timing read them 25 ps short of setup (r113). They drive only the write data ports, whose budget leaves them some
+# 400 ps, so their clock comes later by delay buffers on each of their leaf nets.
+set late [dict create]
+foreach pin [get_pins -of_objects [get_cells $::env(LATE_CLOCK_CELLS)] -filter "name == CLK"] {
+  dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {net pins} $late {
+  for {set i 0} {$i < $::env(LATE_CLOCK_BUFFERS)} {incr i} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name clk_late -net_name clk_late
+  }
+}
+puts "clock balance: [llength [dict keys $late]] leaf nets of $::env(LATE_CLOCK_CELLS) later by\
+  $::env(LATE_CLOCK_BUFFERS) buffers"
+estimate_parasitics -placement
+set_dont_touch [get_cells clk_late*]
 
 # repair after the tree
 repair_timing_helper
