@@ -79,21 +79,25 @@ set apb_scan_out [get_ports {scan_out[16]}]
 # port budgets of the specification, against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set camera_budget 380
+set display_budget 425
+set axi_budget 500
+set scan_budget 500
 set apb_outside [at_mean_arrival pclk]
 
-set_input_delay {*}$outside -max 380 $camera_in
+set_input_delay {*}$outside -max $camera_budget $camera_in
 set_input_delay {*}$outside -min 0 $camera_in
-set_output_delay {*}$outside -max 380 $camera_out
+set_output_delay {*}$outside -max $camera_budget $camera_out
 set_output_delay {*}$outside -min 0 $camera_out
 
-set_input_delay {*}$outside -max 425 $display_in
+set_input_delay {*}$outside -max $display_budget $display_in
 set_input_delay {*}$outside -min 0 $display_in
-set_output_delay {*}$outside -max 425 $display_out
+set_output_delay {*}$outside -max $display_budget $display_out
 set_output_delay {*}$outside -min 0 $display_out
 
-set_input_delay {*}$outside -max 500 $axi_in
+set_input_delay {*}$outside -max $axi_budget $axi_in
 set_input_delay {*}$outside -min 0 $axi_in
-set_output_delay {*}$outside -max 500 $axi_out
+set_output_delay {*}$outside -max $axi_budget $axi_out
 set_output_delay {*}$outside -min 0 $axi_out
 
 set_input_delay {*}$apb_outside -max 5000 $apb_in
@@ -106,7 +110,7 @@ set_input_delay {*}$apb_outside -min 0 $apb_scan_in
 set_output_delay {*}$apb_outside -max 500 $apb_scan_out
 set_output_delay {*}$apb_outside -min 0 $apb_scan_out
 
-set_input_delay {*}$outside -max 500 $scan_in_ports
+set_input_delay {*}$outside -max $scan_budget $scan_in_ports
 set_input_delay {*}$outside -min 0 $scan_in_ports
-set_output_delay {*}$outside -max 500 $scan_out_ports
+set_output_delay {*}$outside -max $scan_budget $scan_out_ports
 set_output_delay {*}$outside -min 0 $scan_out_ports

@@ -13,7 +13,8 @@ SLICE_CLOCK_REPORT := $(SLICE_FINAL)/report.txt
 TOP_BACK_INPUTS_4_1_cts := $(TOP_BACK_CONFIG) $(NET_LAYERS_HOOK) flow/fpb_slice/parasitics.tcl flow/fpb_top/clock_trunk.tcl \
   flow/fpb_top/cts_post.tcl $(SLICE_CLOCK_REPORT)
 TOP_BACK_INPUTS_5_2_route := $(ROUTED_REPAIR_HOOK) $(TOP_BACK_CONFIG) flow/fpb_top/route_post.tcl flow/scripts/via_resistance.tcl \
-  flow/fpb_top/grid_vias.tcl flow/fpb_top/eco_hold.tcl
+  flow/fpb_top/grid_vias.tcl flow/fpb_top/eco_hold.tcl flow/fpb_top/flat_eco.tcl flow/scripts/flat_eco_paths.tcl \
+  flow/scripts/flat_design.tcl $(SLICE_FINAL)/fpb_slice.v $(SLICE_VIEWS_DIR)/fpb_slice.spef
 TOP_BACK_INPUTS_6_1_merge := flow/fpb_top/final_rc.tcl
 TOP_BACK_STAGES := $(patsubst TOP_BACK_INPUTS_%,%,$(filter TOP_BACK_INPUTS_%,$(.VARIABLES)))
 TOP_BACK_FILES := $(sort $(foreach stage,$(TOP_BACK_STAGES),$(TOP_BACK_INPUTS_$(stage))))
@@ -25,7 +26,9 @@ ORFS_TOP_BACK = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) ABSTRACT_DIR=$(abspath $(TOP_ABSTRACT)) \
   MACRO_LIB_DIR=$(abspath $(TOP_MACRO_LIBS)) $(ORFS_TOOL_VARS) \
-  SLICE_CLOCK_REPORT=$(abspath $(SLICE_CLOCK_REPORT)) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) NET_LAYERS_HOOK=$(NET_LAYERS_HOOK) TOP_TREE_OPTIONS='-max_skew $(TOP_MAX_SKEW)' \
+  SLICE_CLOCK_REPORT=$(abspath $(SLICE_CLOCK_REPORT)) FLAT_SLOW_LIBS='$(clock_libs_slow)' \
+  FLAT_FAST_LIBS='$(abspath $(clock_libs_fast))' FLAT_BLOCK_NETLIST=$(abspath $(SLICE_FINAL)/fpb_slice.v) \
+  FLAT_BLOCK_SPEF=$(abspath $(SLICE_VIEWS_DIR)/fpb_slice.spef) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) NET_LAYERS_HOOK=$(NET_LAYERS_HOOK) TOP_TREE_OPTIONS='-max_skew $(TOP_MAX_SKEW)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
   $(addprefix -o ,$(abspath $(TOP_STAGE_FILES) $(TOP_BACK_FILES)))
 

@@ -9,6 +9,7 @@ read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(ROUTED_REPAIR_HOOK)
 source [file dirname [info script]]/eco_hold.tcl
+source [file dirname [info script]]/flat_eco.tcl
 
 # the grid's crossings above the signal layers, with full via arrays
 source [file dirname [info script]]/grid_vias.tcl
