@@ -26,8 +26,8 @@ Outline
      - value
      - run
    * - outline
-     - 706.32 x 470.88 um (332,592 um2), a 3:2 rectangle
-     - r88
+     - 704.7 x 469.8 um (331,068 um2), a 3:2 rectangle
+     - r115
    * - origin
      - (0, 0) at the south-west corner of the outline, DEF units of 1,000 per um
      - r88
@@ -35,37 +35,37 @@ Outline
      - 704.376 x 469.8 um, rows from (0.972, 0.54) um at a height of 0.27 um
      - r88
    * - ``u_slice0``, north-west
-     - (220.464, 247.59) um, R0
-     - r88
+     - (219.888, 247.05) um, R0
+     - r115
    * - ``u_slice1``, north-east
-     - (416.34, 247.59) um, MY
-     - r88
+     - (415.812, 247.05) um, MY
+     - r115
    * - ``u_slice2``, south-west
-     - (220.464, 12.15) um, MX
-     - r88
+     - (219.888, 12.15) um, MX
+     - r115
    * - ``u_slice3``, south-east
-     - (416.34, 12.15) um, R180
-     - r88
+     - (415.812, 12.15) um, R180
+     - r115
    * - slice outline
-     - 183.924 x 199.26 um
-     - r88
+     - 183.924 x 198.72 um
+     - r112
    * - plain channel
-     - x = 404.388 to 416.34 um (11.952 um), between ``u_slice0`` and ``u_slice1`` and between ``u_slice2`` and
+     - x = 403.812 to 415.812 um (12.0 um), between ``u_slice0`` and ``u_slice1`` and between ``u_slice2`` and
        ``u_slice3``
-     - r88
+     - r115
 
 The outline is derived in the layout flow from the abstracts of the slice and the SRAMs, and is larger than the 531 x
 354 um of the first estimate because the slice grew (plan, "Slice floorplan as placed"). The regions around the quad of
-slices are the west region of 220.5 um (camera path, APB registers, six row-window SRAMs and two mesh SRAMs), the north
-strip of 24 um (AXI pins, pyramid writer and read arbiter), the east strip of 106 um (display merges and pins), the
+slices are the west region of 219.9 um (camera path, APB registers, six row-window SRAMs and two mesh SRAMs), the north
+strip of 24 um (AXI pins, pyramid writer and read arbiter), the east strip of 105 um (display merges and pins), the
 south strip of 12 um (clock root, reset and scan pins), the spine of 36.2 um between the north and south slices, and
-the plain channel of 12 um between the west and east slices.
+the plain channel of 12 um between the west and east slices (r115).
 
-The plain channel holds no function logic and no registers. Beside the slices (y = 12.15 to 211.41 um and 247.59 to
-446.85 um) it is an exclusive region whose only cells are the repeaters of the nets between the north strip and the
-spine, the clock buffers of the north region's clock feed, and taps and fill. It has 1,508 rows of its own, 754 beside
-each pair of slices, each of 183 sites from x = 405.432 to 415.314 um with a tap at both ends. The rows reach about
-2 um past the ends of the slices, and there they hold cells of the strips and the spine like any other row. One M7
+The plain channel holds no function logic and no registers. Beside the slices (y = 12.15 to 210.87 um and 247.05 to
+445.77 um in r115) it is an exclusive region whose only cells are the repeaters of the nets between the north strip and
+the spine, the clock buffers of the north region's clock feed, and taps and fill. It had 1,508 rows of its own in r88,
+754 beside each pair of slices, each of 183 sites from x = 405.432 to 415.314 um with a tap at both ends. The rows reach
+about 2 um past the ends of the slices, and there they hold cells of the strips and the spine like any other row. One M7
 strap of each rail runs along the channel (plan, "Plain channel").
 
 .. list-table::

@@ -485,12 +485,13 @@ Slice floorplan as placed
 -------------------------
 
 The slice keeps the planned width of 182 um, which the SRAM row needs (eight macros of 16.72 um and a pin channel of
-about 12 um inside each facing pair), and takes its height from the netlist. The core is sized for 54% utilization of
+about 12 um inside each facing pair), and takes its height from the netlist. The core is sized for 54.5% utilization of
 cells, taps and SRAMs, with every flop counted as its scan twin. The pin channels are narrower than 14 um, so they hold
 no rows, get no taps and stay free for the SRAM wires.
 
-The current netlist has 49,431 cells, 11,517 of them registers, and about 8,000 um2 of cells with scan flops, against
-25,000 cells and 3,300 um2 planned. The core is 181.98 x 198.18 um (734 rows) and the outline 183.924 x 199.26 um,
+The netlist of release 1.1 has 50,145 cells, 11,762 of them registers, and about 8,150 um2 of cells with scan flops,
+against 25,000 cells and 3,300 um2 planned. At 54.5% utilization the core is 181.98 x 197.64 um (732 rows) and the
+outline 183.924 x 198.72 um, within the specification's 36,700 um2,
 instead of 182 x 147 um. The logic region between the SRAM row and the port edge is then about 112 um deep instead of
 63 um, and the top's quad grows by the same amount in each slice row.
 
@@ -550,9 +551,9 @@ the top's trunk and H-tree about 330 ps of the 595 ps limit.
 Top floorplan as built
 ----------------------
 
-Every size of the top is derived in the layout flow from the abstracts of the slice and the SRAMs. The figures below
-are those of the placed slice of 183.924 x 199.26 um (738 rows), which is 52 um taller than the first estimate, so the
-outline and the regions around the quad grow with it.
+Every size of the top is derived in the layout flow from the abstracts of the slice and the SRAMs. The figures below are
+those of release 1.0's placed slice of 183.924 x 199.26 um (738 rows), which is 52 um taller than the first estimate, so
+the outline and the regions around the quad grow with it.
 
 .. list-table::
    :header-rows: 1

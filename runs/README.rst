@@ -921,3 +921,124 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - -
      - -
      - ``r103_eco.rst``
+   * - r106
+     - top
+     - ``ff6d1f1``
+     - guard patch only, top laid out anew; sign-off ``--only slack,electrical,clocks`` fails on ``scan_in[3]`` and
+       an unbuffered port
+     - flat -20.9
+     - flat -5.5
+     - -
+     - -
+     - -
+     - ``r106_relayout.rst``
+   * - r107
+     - top
+     - working tree
+     - ports rebuffered, first flat ECO (dropped)
+     - flat -23.6
+     - flat +7.2
+     - -
+     - -
+     - -
+     - ``r106_relayout.rst``
+   * - r108
+     - both
+     - working tree
+     - mended RTL; flat ECO with shifted budgets; insertion 680 ps
+     - flat -18.7
+     - flat +4.9
+     - -
+     - -
+     - -
+     - ``r106_relayout.rst``
+   * - r109
+     - top
+     - working tree
+     - SRAM lead buffers off the gates' nets, budgets shifted from the start
+     - flat -48.8
+     - flat +4.6
+     - -
+     - -
+     - -
+     - ``r106_relayout.rst``
+   * - r110
+     - top
+     - working tree
+     - chains start on head flops (dropped)
+     - flat -68.6
+     - flat -5.1
+     - -
+     - -
+     - -
+     - ``r106_relayout.rst``
+   * - r111
+     - slice
+     - working tree
+     - whole sign-off of r108's slice: ``goals`` fails on the outline
+     - sign-off +32.4
+     - sign-off +7.6
+     - -
+     - -
+     - -
+     - ``r106_relayout.rst``
+   * - r112
+     - slice
+     - ``193289a``
+     - slice at 54.5% utilization, outline 36,549 um2
+     - +46.9
+     - -
+     - -
+     - -
+     - -
+     - ``r106_relayout.rst``
+   * - r113
+     - top
+     - working tree
+     - no initial shift; clock targets 11 of 11
+     - flat -25.3
+     - flat +6.1
+     - -
+     - -
+     - -
+     - ``r106_relayout.rst``
+   * - r114
+     - top
+     - working tree
+     - write data registers two buffers later; insertion 624.2 ps
+     - flat +0.4
+     - flat +1.9
+     - -
+     - -
+     - -
+     - ``r106_relayout.rst``
+   * - r115
+     - top
+     - ``3b61aaa``
+     - one buffer later; insertion 606.7 ps, other clock targets pass
+     - flat +0.4 / 0
+     - flat +3.6
+     - -
+     - -
+     - -
+     - ``r106_relayout.rst``
+   * - r116
+     - slice
+     - ``3b61aaa``
+     - whole sign-off with ``--record``: SIGNOFF PASS, 28 passed
+     - sign-off +53.0
+     - sign-off +11.7
+     - -
+     - -
+     - -
+     - ``r106_relayout.rst``
+   * - r117
+     - top
+     - ``3b61aaa``
+     - whole sign-off with ``--record``: not finished when this was written
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r106_relayout.rst``
