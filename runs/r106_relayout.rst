@@ -63,12 +63,14 @@ passing at both levels. The survivors and what shows that they change no output:
        stopped after a frame pass with the mutant too. Argument and simulation only, no proof
    * - top
      - ``window_lane.sv:133``, the reset write of ``tag[2]`` forced in ``u_pyr1.u_lane2``
-     - the shift write of the same register comes later in the block and wins; a Yosys SAT proof of the module (not
-       committed) shows outputs and next states equal
+     - the shift write of the same register comes later in the block and wins; ``make prove-lane-tag``, a Yosys SAT
+       proof of the module with every register cut, shows outputs and next states equal (a variant in which the
+       forced write comes last gave a counterexample)
    * - top
      - ``sample_coarse.sv:196``, ``emit_pass_last`` inverted in slice 2
-     - no bit of ``emit_pass_last`` lies on a path to an output of the slice (structural check, not committed); only
-       the stream-order assertions read it
+     - no bit of ``emit_pass_last`` lies on a path to an output of the slice (``make prove-pass-last``, a cone of
+       the outputs at bit level; ``make prove-pass-last-bad`` must find stage b's piece-last flag in it); only the
+       stream-order assertions read it
    * - top
      - ``write_stream.sv:89``, ``lane`` resets to 1 (eye 1, level 0)
      - the first pixel after a reset comes with the frame start, which sets the position to 0, and until then the room

@@ -33,7 +33,8 @@ step model "${PYTHON:-/usr/bin/python3}" -m unittest discover -s model
 step model_patched "${PYTHON:-/usr/bin/python3}" -m unittest discover -s build/src/model
 step cases make --no-print-directory check-cases
 step lock signoff lock
-step survivor make --no-print-directory prove-survivor prove-survivor-bad
+step survivor make --no-print-directory prove-survivor prove-survivor-bad prove-lane-tag prove-pass-last \
+  prove-pass-last-bad
 
 # the bench and mutant checks of both levels run beside the layout flow
 function_cores=$(( (threads + 1) / 2 ))
