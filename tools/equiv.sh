@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# equiv.sh TOP SYNTH_NETLIST STAGES LAYOUT_NETLIST WORK SOURCES.., with the libraries in EQUIV_LIBERTY
+# equiv.sh TOP SYNTH_NETLIST STAGES LAYOUT_NETLIST WORK SOURCES.., with the libraries in EQUIV_LIBERTY and the RTL
+# modules in EQUIV_LIBRARY_DIR
 set -euo pipefail
 top=$1
 synth_netlist=$(realpath "$2")
@@ -22,7 +23,7 @@ sources=()
 for source in "$@"; do
   sources+=("$here/$source")
 done
-gatesyn ref --top "$top" "${lib_options[@]}" -y "$here/rtl" +libext+.sv --remove-port scan_out \
+gatesyn ref --top "$top" "${lib_options[@]}" -y "$here/$EQUIV_LIBRARY_DIR" +libext+.sv --remove-port scan_out \
   --findings "$work/rtl/in/ref.findings" -o "$work/rtl/in/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1
 cp "$work/rtl/in/ref.v.boxes" "$work/layout/in/"
 cp -r "$stages" "$work/rtl/in/stages"

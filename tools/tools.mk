@@ -37,7 +37,7 @@ layout_tree_options = -max_skew $(1) -latency_as_skew
 
 # equivalence of a layout's netlist with the RTL, by way of the synthesized netlist, with scan_en held at 0:
 # $(call equivalence,TOP,SYNTH_NETLIST,STAGES,LAYOUT_NETLIST,WORK,SOURCES,LIBERTY)
-equivalence = EQUIV_LIBERTY='$(7)' EQUIV_THREADS=$(THREADS) $(TOOLS_DIR)/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6)
+equivalence = EQUIV_LIBERTY='$(7)' EQUIV_LIBRARY_DIR='$(RTL_DIR)' EQUIV_THREADS=$(THREADS) $(TOOLS_DIR)/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6)
 
 # a netlist in four states, with the cells' timing paths and checks off:
 # $(call simulate_netlist,FILELIST,TOP,SEED,THREADS)
