@@ -386,20 +386,20 @@ diff -ruN orig/rtl/write_stream.sv new/rtl/write_stream.sv
 -  logic         row_done;
 +  localparam int SLOT_BITS = $clog2(DEPTH);
 +
-+  logic [29:0]          pack [7];
-+  logic [239:0]         slot [DEPTH];
-+  logic [SLOT_BITS-1:0] write_pointer;
-+  logic [SLOT_BITS-1:0] read_pointer;
-+  logic [2:0]           lane;
-+  logic [2:0]           position;
-+  logic [SLOT_BITS:0]   count;
-+  logic [SLOT_BITS:0]   avail;
-+  logic                 complete;
-+  logic                 tail;
-+  logic [4:0]           reach;
-+  logic                 full;
-+  logic [3:0]           span;
-+  logic                 full_q;
++  logic [29:0]             pack [7];
++  logic [DEPTH-1:0][239:0] slot;
++  logic [SLOT_BITS-1:0]    write_pointer;
++  logic [SLOT_BITS-1:0]    read_pointer;
++  logic [2:0]              lane;
++  logic [2:0]              position;
++  logic [SLOT_BITS:0]      count;
++  logic [SLOT_BITS:0]      avail;
++  logic                    complete;
++  logic                    tail;
++  logic [4:0]              reach;
++  logic                    full;
++  logic [3:0]              span;
++  logic                    full_q;
  
    // packing, eight pixels to a beat; a restart comes with the first pixel of a frame
    assign position = restart ? 3'd0 : lane;
