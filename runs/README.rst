@@ -1035,7 +1035,27 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
    * - r117
      - top
      - ``3b61aaa``
-     - whole sign-off with ``--record``: not finished when this was written
+     - whole sign-off of r115 with ``--record``: SIGNOFF FAIL, rtl only (the slots read as a memory)
+     - sign-off +8.5
+     - sign-off +8.7
+     - -
+     - -
+     - -
+     - ``r106_relayout.rst``
+   * - r118
+     - top
+     - ``5e13829``
+     - write stream slots packed; insertion 597.5 ps
+     - flat +2.3 / 0
+     - flat +5.6
+     - -
+     - -
+     - -
+     - ``r106_relayout.rst``
+   * - r119
+     - top
+     - ``5e13829``
+     - whole sign-off of r118 with ``--record``: not finished when this was written
      - -
      - -
      - -

@@ -139,10 +139,21 @@ Layouts
      - ``SIGNOFF PASS fpb_slice: 28 passed``; setup +53.0 ps, hold +11.7 ps, 51.3 mW on the workload run with 120-cycle
        write responses; scan shift 4 chains pass
    * - r117
-     - whole sign-off of r115's top, with ``--record``
-     - started on ``3b61aaa``; not finished when this was written
+     - whole sign-off of r115's top, with ``--record`` (98 minutes at ``-j 6``)
+     - ``SIGNOFF FAIL fpb_top: 28 passed; failed: rtl``: setup +8.5 ps, hold +8.7 ps, 305.4 mW, slack 36 of 36,
+       clocks 16 of 16, electrical, LVS, IR, routing, DRC (default seed), levels and goals pass. The RTL check stopped
+       with ``read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2``: the write streams' slots,
+       an unpacked array written from one process per slot, were read as a memory
+   * - r118
+     - slots as one packed array (commit ``5e13829``); the netlist differs only in the names of the 960 slot registers,
+       and sign-off's ``--only design,bench,rtl`` passes on it
+     - flat setup +2.3 ps, hold +5.6 ps; clock targets 10 of 11: insertion 597.5 ps at SS at the write data registers,
+       skew 79.9 ps
+   * - r119
+     - whole sign-off of r118's top, with ``--record``
+     - started on ``5e13829``; not finished when this was written
 
-Flat timing of r115 by group, in ps:
+Flat timing of r118 by group, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -151,28 +162,28 @@ Flat timing of r115 by group, in ps:
      - setup, SS
      - hold, FF
    * - all paths
-     - +0.4
-     - +3.6
+     - +2.3
+     - +5.6
    * - into the SRAMs
-     - +146.0
+     - +161.4
      - +16.0
    * - out of the SRAMs
-     - +149.8
-     - +143.3
+     - +105.0
+     - +142.6
    * - top to slice
-     - +53.6
-     - +54.7
+     - +5.3
+     - +63.4
    * - slice to top
-     - +101.7
-     - +36.4
+     - +100.0
+     - +35.8
    * - fill broadcast into the slices
-     - +192.9
-     - +77.2
+     - +240.4
+     - +82.0
 
 The paths from ``m_axi_wready`` are the ones that decide setup, and the AXI read inputs, as in 1.0, decide hold.
 Insertion delay and flat setup from ``m_axi_wready`` pull against each other through the clock of the write data
-registers, and r113 to r115 show that no count of delay buffers meets both: the load enable's buffer tree to 256
-registers is too deep for the 500 ps budget with those registers clocked at the domain's mean.
+registers, and r113 to r115 and r118 show that no count of delay buffers meets both with margin: the load enable's
+buffer tree to 256 registers is too deep for the 500 ps budget with those registers clocked at the domain's mean.
 
 Not run on 1.1: ``make signoff`` as a whole from a clean checkout, ``signoff run --release`` at either level, the
 hand-off views of 1.1, ``drc`` with further seeds.
