@@ -1055,9 +1055,9 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
    * - r119
      - top
      - ``5e13829``
-     - whole sign-off of r118 with ``--record``: not finished when this was written
-     - -
-     - -
+     - whole sign-off of r118 with ``--record``: SIGNOFF FAIL, levels only (the slice's run predates the slots)
+     - sign-off +7.8
+     - sign-off +11.0
      - -
      - -
      - -

@@ -150,8 +150,10 @@ Layouts
      - flat setup +2.3 ps, hold +5.6 ps; clock targets 10 of 11: insertion 597.5 ps at SS at the write data registers,
        skew 79.9 ps
    * - r119
-     - whole sign-off of r118's top, with ``--record``
-     - started on ``5e13829``; not finished when this was written
+     - whole sign-off of r118's top, with ``--record`` (95 minutes at ``-j 8``)
+     - ``SIGNOFF FAIL fpb_top: 28 passed; failed: levels``: setup +7.8 ps, hold +11.0 ps, 305.4 mW, ``rtl`` passing;
+       ``levels``: ``build/signoff/fpb_slice/report.json says PASS, but changed since: build/src/rtl/write_stream.sv``,
+       since the slice's run r116 lists the top's RTL files too and the slots changed after it
 
 Flat timing of r118 by group, in ps:
 
