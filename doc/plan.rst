@@ -56,7 +56,8 @@ number from the tie-off input ``slice_id``, so one netlist and one layout serve 
    * - ``axi_wr``
      - top
      - packs level 0, 1 and 2 pixels eight to a beat and writes them in bursts of up to 16 beats, holding four beats
-       of level 0 and two of levels 1 and 2 for each camera
+       of level 0 and two of levels 1 and 2 for each camera; beats go out from two entries, one loading while the
+       other waits for ``m_axi_wready``
    * - ``axi_rd_arb``
      - top
      - round-robin over the slices' requests, AXI reads, mesh reads, fill broadcast
@@ -280,14 +281,14 @@ crosses to ``clk`` as a held snapshot qualified by a synchronized toggle, and st
 way. Every register has a synchronous reset or none. ``rst_n`` and ``presetn`` are synchronized in their own domain and
 stretched by 16 cycles, so a reset passes every pipeline stage. The enables of the clock gates of the slices, of their
 level-0 sampling paths and of the pyramid builders are forced on while the main domain is in reset. The gates of the six
-write streams in ``axi_wr`` are not, since their enables are the packing strobes alone and only data registers without
-reset stand behind them. The interface document states what a reset of each domain alone does.
+write streams and of the two write data entries in ``axi_wr`` are not, since only data registers without reset stand
+behind them. The interface document states what a reset of each domain alone does.
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Every register is
-a scan register, each chain stays in one clock domain and no chain ends on a synchronizer's first stage. Clock gates
-are ICG cells behind the wrapper ``clock_gate`` with their test enable on ``scan_en``. They gate each slice when
-rendering is off and it is idle, each slice's level-0 sampling path outside the gaze window, and each pyramid builder
-while its camera is idle.
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Every register is a
+scan register, each chain stays in one clock domain and no chain ends on a synchronizer's first stage. Clock gates are
+ICG cells behind the wrapper ``clock_gate`` with their test enable on ``scan_en``. They gate each slice when rendering
+is off and it is idle, each slice's level-0 sampling path outside the gaze window, each pyramid builder while its camera
+is idle, and the wide data registers of ``axi_wr`` in every cycle that does not load them.
 
 Floorplan
 ---------

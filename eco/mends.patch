@@ -118,7 +118,7 @@ diff -ruN orig/rtl/axi_wr.sv new/rtl/axi_wr.sv
      end
    end
  
-@@ -241,8 +254,8 @@
+@@ -241,12 +254,10 @@
    logic [1:0]  order_write;
    logic [1:0]  order_read;
    logic [2:0]  order_stream [4];
@@ -128,17 +128,36 @@ diff -ruN orig/rtl/axi_wr.sv new/rtl/axi_wr.sv
 +  logic [3:0]  beat;
    logic        load;
    logic        order_pop;
-   logic [2:0]  order_kept;
-@@ -257,7 +270,7 @@
+-  logic [2:0]  order_kept;
+-  logic [2:0]  order_popped;
+ 
+   assign source = order_stream[order_read];
+ 
+@@ -256,19 +267,26 @@
+       beat_data = beat_data | head_data[t];
      end
    end
-   assign load = (order_count != 3'd0) & (~m_axi_wvalid | m_axi_wready);
+-  assign load = (order_count != 3'd0) & (~m_axi_wvalid | m_axi_wready);
 -  assign order_pop = load & (beat | (order_length[order_read] == 2'd1));
-+  assign order_pop = load & (beat == order_length[order_read]);
  
-   // m_axi_wready comes late in the cycle, so it only picks one of two counts made ahead
-   assign order_kept = order_count + {2'd0, allow & found};
-@@ -268,7 +281,7 @@
+-  // m_axi_wready comes late in the cycle, so it only picks one of two counts made ahead
+-  assign order_kept = order_count + {2'd0, allow & found};
+-  assign order_popped = order_kept - 3'd1;
++  // Beats go out through two output entries. An entry loads while the other is on the channel, so that
++  // m_axi_wready, which comes late in the cycle, reaches only the entry pointers and counts, and no wide register.
++  logic [1:0][239:0] entry;
++  logic [1:0]        entry_last;
++  logic              entry_write;
++  logic              entry_read;
++  logic [1:0]        entry_count;
++  logic              take;
++
++  assign load = (order_count != 3'd0) & (entry_count != 2'd2);
++  assign order_pop = load & (beat == order_length[order_read]);
++  assign take = m_axi_wvalid & m_axi_wready;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
        order_write <= 2'd0;
        order_read <= 2'd0;
        order_count <= 3'd0;
@@ -147,7 +166,7 @@ diff -ruN orig/rtl/axi_wr.sv new/rtl/axi_wr.sv
      end
      else begin
        if (allow & found) begin
-@@ -276,10 +289,10 @@
+@@ -276,12 +294,12 @@
        end
        if (order_pop) begin
          order_read <= order_read + 2'd1;
@@ -158,9 +177,77 @@ diff -ruN orig/rtl/axi_wr.sv new/rtl/axi_wr.sv
 -        beat <= 1'b1;
 +        beat <= beat + 4'd1;
        end
-       order_count <= order_pop ? order_popped : order_kept;
+-      order_count <= order_pop ? order_popped : order_kept;
++      order_count <= order_count + {2'd0, allow & found} - {2'd0, order_pop};
      end
-@@ -331,7 +344,6 @@
+   end
+ 
+@@ -297,32 +315,49 @@
+     pop[source] = load;
+   end
+ 
+-  always_ff @(posedge clk) begin
+-    if (!rst_n) begin
+-      m_axi_wvalid <= 1'b0;
+-    end
+-    else if (~m_axi_wvalid | m_axi_wready) begin
+-      m_axi_wvalid <= (order_count != 3'd0);
++  // the entries load whole beats behind their own clock gates, so they need no hold multiplexers
++  for (genvar n = 0; n < 2; n++) begin : g_entry
++    logic entry_clk;
++
++    clock_gate u_entry_gate (
++      .clk         (clk),
++      .enable      (load & (entry_write == 1'(n))),
++      .test_enable (scan_en),
++      .gated_clk   (entry_clk)
++    );
++
++    always_ff @(posedge entry_clk) begin
++      entry[n] <= beat_data;
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (load) begin
+-      for (int k = 0; k < 8; k++) begin
+-        m_axi_wdata[32*k +: 32] <= {2'b00, beat_data[30*k +: 30]};
++    if (!rst_n) begin
++      entry_write <= 1'b0;
++      entry_read <= 1'b0;
++      entry_count <= 2'd0;
++      entry_last <= 2'b00;
++      m_axi_wvalid <= 1'b0;
++    end
++    else begin
++      if (load) begin
++        entry_last[entry_write] <= order_pop;
+       end
++      entry_write <= entry_write ^ load;
++      entry_read <= entry_read ^ take;
++      entry_count <= entry_count + {1'b0, load} - {1'b0, take};
++      m_axi_wvalid <= (entry_count + {1'b0, load} - {1'b0, take}) != 2'd0;
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
+-    if (!rst_n) begin
+-      m_axi_wlast <= 1'b0;
+-    end
+-    else if (load) begin
+-      m_axi_wlast <= order_pop;
++  always_comb begin
++    for (int k = 0; k < 8; k++) begin
++      m_axi_wdata[32*k +: 32] = {2'b00, entry[entry_read][30*k +: 30]};
+     end
+   end
+ 
++  assign m_axi_wlast = entry_last[entry_read];
++
+   assign m_axi_wstrb = '1;
+ 
+   // write responses, in the order of the addresses
+@@ -331,7 +366,6 @@
    logic [7:0] response_eye;
    logic [2:0] issue_pointer;
    logic [2:0] response_pointer;

@@ -15,10 +15,6 @@ export TOP_CLOCK_ALLOWANCE_PS = 14
 # the regional trees grew, which made their lead about 75 ps and the skew across the domain 110.7 ps at SS. They aim
 # this much closer to their region's estimate.
 export SRAM_CLOCK_ALLOWANCE_PS = 25
-# registers whose clock comes later by this many delay buffers on their leaf nets (two put them 29 ps over the
-# insertion target, r114)
-export LATE_CLOCK_CELLS = u_cam.u_axi_wr.m_axi_wdata*
-export LATE_CLOCK_BUFFERS = 1
 # Routing adds more to some regions' clock than the placement's estimate foretells: the long feeds grow most, the
 # south region's feed at the trunk's foot least. Measured on the routed top against the estimate that balanced it
 # (r85), in ps at SS; the tree is the slices' flops.

@@ -330,23 +330,6 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x12
 }
 set_dont_touch [get_cells clk_sram*]
 
-# The write data registers load on m_axi_wready, which reaches all 256 of them through their load enable, and flat
-# timing read them 25 ps short of setup (r113). They drive only the write data ports, whose budget leaves them some
-# 400 ps, so their clock comes later by delay buffers on each of their leaf nets.
-set late [dict create]
-foreach pin [get_pins -of_objects [get_cells $::env(LATE_CLOCK_CELLS)] -filter "name == CLK"] {
-  dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
-}
-dict for {net pins} $late {
-  for {set i 0} {$i < $::env(LATE_CLOCK_BUFFERS)} {incr i} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name clk_late -net_name clk_late
-  }
-}
-puts "clock balance: [llength [dict keys $late]] leaf nets of $::env(LATE_CLOCK_CELLS) later by\
-  $::env(LATE_CLOCK_BUFFERS) buffers"
-estimate_parasitics -placement
-set_dont_touch [get_cells clk_late*]
-
 # repair after the tree
 repair_timing_helper
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
