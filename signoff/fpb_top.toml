@@ -44,6 +44,13 @@ names = ["m_axi_arsize*", "m_axi_arburst*", "m_axi_arlock", "m_axi_arcache*", "m
 reason = "every burst is INCR with 32-byte beats and all strobes set, writes use ID 0, and lock, cache, protection and QoS are fixed, as the DRAM port of the interface specification states"
 
 [[allow]]
+what = "constant_output"
+names = ["m_axi_wdata[30]", "m_axi_wdata[31]", "m_axi_wdata[62]", "m_axi_wdata[63]", "m_axi_wdata[94]", "m_axi_wdata[95]",
+  "m_axi_wdata[126]", "m_axi_wdata[127]", "m_axi_wdata[158]", "m_axi_wdata[159]", "m_axi_wdata[190]", "m_axi_wdata[191]",
+  "m_axi_wdata[222]", "m_axi_wdata[223]", "m_axi_wdata[254]", "m_axi_wdata[255]"]
+reason = "bits 31 and 30 of each pixel word of a write beat are 0, since every pixel in DRAM has the camera's format {2'b00, R, G, B} (interface document, DRAM layout); the write data leave the two entries of 240 bits through a multiplexer, with these bits tied"
+
+[[allow]]
 what = "unread_input"
 names = ["apb_pstrb*", "cam0_tdata[30]", "cam0_tdata[31]", "cam1_tdata[30]", "cam1_tdata[31]", "m_axi_bid*",
   "m_axi_rresp[0]"]
