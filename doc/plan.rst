@@ -229,11 +229,12 @@ request queue.
      - 32 addresses: 32 beats
 
 A level-0 beat of row ``r`` writes its even-column pixels into bank ``(r & 1, 0)`` and its odd ones into bank ``(r & 1,
-1)``, at the same address. A level-1 or level-2 beat writes pixels ``8g`` to ``8g + 3`` into ``u_win1`` and ``8g +
-4`` to ``8g + 7`` into ``u_win2``, at the same address. A chunk whose footprint at some level needs more rows or beats
-than a slot holds (16 rows in the row table) is split into halves, down to 16 pixels. Below that the sample
-coordinates are clamped into the footprint that was fetched, the chunk's pixels are not specified, and ``sts_clamp``
-pulses. Meshes that magnify and tilt rows by at most 5 degrees never come near this.
+1)``, at the same address. A level-1 or level-2 beat writes pixels ``8g`` to ``8g + 3`` into ``u_win1`` and ``8g + 4``
+to ``8g + 7`` into ``u_win2``, at the same address. A chunk whose footprint at some level needs more rows or beats than
+a slot holds (16 rows in the row table, counted from the footprint's first row to its last, since the table holds a row
+at its low four bits) is split into halves, down to 16 pixels. Below that the sample coordinates are clamped into the
+footprint that was fetched, the chunk's pixels are not specified, and ``sts_clamp`` pulses. Meshes that magnify and tilt
+rows by at most 5 degrees never come near this.
 
 A chunk's level-2 pieces all take their slots before its level-1 pieces, and collapse takes at most three level-2
 samples of a chunk before it needs the chunk's first level-1 sample. With pieces of 16 pixels, up to 16 level-2
