@@ -14,7 +14,10 @@ with the hold ECO of "Interface timing" added, which changes no pin, no clock ce
 timing, drop and scan figures come from them. In r96 both levels passed sign-off (``SIGNOFF PASS fpb_slice`` and
 ``SIGNOFF PASS fpb_top``) with every other step of ``make signoff``. Release 1.0 is that commit: in the same checkout,
 ``signoff run --release`` passed at both levels (r97 for the slice, r99 for the top, with every figure equal to r96's).
-The tables carry a run column, and the section "Updating the figures" names the file or target behind each figure.
+Release 1.1 laid out both levels again (slice r112, top r121) and passed sign-off at both (r120, r122, and ``--release``
+for the slice in r123). Its runs replace 1.0's in the outline, clock, interface timing, slice port budget and power rows
+that name them, and the other figures are 1.0's. The tables carry a run column, and the section "Updating the figures"
+names the file or target behind each figure.
 
 Outline
 -------
@@ -245,11 +248,11 @@ clocks the APB slave and its side of the crossings.
      - limit
      - run
    * - insertion delay, ``clk`` pin to the latest flop or SRAM clock pin
-     - 573.6 ps
-     - 457.2 ps
-     - 394.2 ps
+     - 554.6 ps
+     - 435.4 ps
+     - 374.9 ps
      - 595 ps
-     - r88 (flat)
+     - r121 (flat)
    * - clock latency of ``clk`` by sign-off, the mean over the top's registers
      - 539.6 ps
      - 427.5 ps
@@ -257,32 +260,32 @@ clocks the APB slave and its side of the crossings.
      -
      - r88
    * - skew across ``clk``, SRAM clock pins included
-     - 86.3 ps
-     - 74.6 ps
-     - 71.6 ps
+     - 68.4 ps
+     - 49.7 ps
+     - 51.1 ps
      - 100 ps
-     - r88 (flat)
+     - r121 (flat)
    * - arrival at the four slice clock pins
-     - 301.6 to 303.7 ps
-     - 245.9 to 247.8 ps
-     - 215.7 to 217.5 ps
+     - 293.5 to 293.8 ps
+     - 238.1 to 238.4 ps
+     - 208.1 to 208.4 ps
      - 20 ps spread
-     - r88 (flat)
+     - r121 (flat)
    * - insertion delay of ``pclk``
-     - 210.1 ps
-     - 161.8 ps
-     - 134.9 ps
+     - 249.2 ps
+     - 193.8 ps
+     - 162.7 ps
      -
-     - r88 (flat)
+     - r121 (flat)
    * - skew across ``pclk``
-     - 12.8 ps
-     - 5.0 ps
-     - 5.0 ps
+     - 9.9 ps
+     - 3.6 ps
+     - 4.2 ps
      -
-     - r88 (flat)
+     - r121 (flat)
 
 The insertion delay at every slice and SRAM clock pin, at all three corners, is in the insertion-delay sheet
-``doc/clock_insertion.csv`` (``make insertion-sheet``, r88).
+``doc/clock_insertion.csv`` (``make insertion-sheet``, r121).
 
 The block assumes the following of the arriving clocks:
 
@@ -523,15 +526,17 @@ every port.
      - 5 ns
 
 ``rst_n`` and ``presetn`` are asynchronous and have no budget (see "Resets"). With these budgets, sign-off's worst slack
-over the whole top, which times the slices by their Liberty views, is +9.9 ps of setup at SS (from ``m_axi_wready``
-into the AXI writer) and +15.7 ps of hold at FF (r96). The flat assembly of the top and its four slices has +11.5 ps of
-setup at SS and +3.9 ps of hold at FF, with no endpoint failing (r96).
+over the whole top, which times the slices by their Liberty views, is +22.8 ps of setup at SS and +10.1 ps of hold at
+FF (r122). The flat assembly of the top and its four slices has +11.7 ps of setup at SS and +8.0 ps of hold at FF,
+with no endpoint failing (r121). ``m_axi_wready`` reaches only the AXI writer's entry pointers, entry count and
+``m_axi_wvalid``, and the write data outputs leave through a multiplexer with +18.1 ps of setup at SS against their
+budget (r121).
 
 The tightest inputs are ``m_axi_arready`` and ``m_axi_rvalid``, whose paths into the read arbiter close hold at FF with
 the least margin. The arbiter's flops are clocked late at FF, and read flat the budgets count from a register inside a
-slice, 10 to 12 ps earlier than the top register from which sign-off counts them. The routed top therefore carries 212
-delay cells of a hold ECO on these paths (plan, "Flat timing and clock targets"). Without them flat hold missed by
-3.4 ps (r88). The SoC must keep the minimum input delay of these two inputs at 0 or more.
+slice, 10 to 12 ps earlier than the top register from which sign-off counts them. The routed top therefore carries delay
+cells of a hold ECO on these paths (plan, "Flat timing and clock targets"), 285 in r121. Without them flat hold missed
+by 3.4 ps in 1.0 (r88). The SoC must keep the minimum input delay of these two inputs at 0 or more.
 
 DRAM port
 ---------
@@ -600,12 +605,10 @@ port-budgets``) gives, for every slice port group in both modes, its input or ou
 the top's register stage on the other side and where it stands, and the worst flat slack through the slices' pins of
 that group, setup at SS and hold at FF.
 
-In r96 (the release's layout) no path through a timed group fails. The least setup slack at SS in ``func`` is +53.9 ps
-from the arbiter's request-ready outputs into the slices, and the least hold slack at FF is +23.5 ps from the status
-outputs into the frame controllers. Three groups have no timed path. The clock pin carries none, ``slice_id`` is tied by
-tie cells beside each slice, and ``scan_en`` is held constant by case analysis in both modes. The hold ECO of r95
-lowered the request outputs' setup slack from +156.2 to +124.8 ps (r88 against r96), and moved no other group by more
-than 0.1 ps.
+In r121 (the layout of release 1.1) no path through a timed group fails. The least setup slack at SS in ``func`` is
++46.6 ps from the arbiter's request-ready outputs into the slices, and the least hold slack at FF is +32.3 ps from the
+status outputs into the frame controllers. Three groups have no timed path. The clock pin carries none, ``slice_id`` is
+tied by tie cells beside each slice, and ``scan_en`` is held constant by case analysis in both modes.
 
 Power
 -----
@@ -619,6 +622,9 @@ Power
    * - total, workload run (``test=workload,seed=1``, 20.8 us), ``func`` at TT
      - 422.07 mW (8,791 nJ)
      - r96, sign-off's record, with each slice at the power of its own run
+   * - total, workload run of 1.1 (writes answered 120 cycles after their last beat), ``func`` at TT
+     - 304.71 mW
+     - r122, sign-off's record, with each slice at the 51.29 mW of its own run (r120)
    * - the top without its slices, the same run
      - 101.4 mW, of which 79.4 mW in its eight SRAMs and 22.0 mW in its own cells
      - r88, from sign-off's power report and its SRAM power estimates
@@ -655,7 +661,7 @@ The power and the drop are also figures of TT alone.
 Open
 ----
 
-* Flat hold at FF is +3.9 ps on the AXI read inputs, below the aim of 10 ps (see "Interface timing").
+* Flat hold at FF is +8.0 ps on the AXI read inputs, below the aim of 10 ps (r121, see "Interface timing").
 * ``scan_en`` is not timed, capture is not simulated and no test patterns exist (see "Modes and scan").
 * The final DEF lacks the keep-out's obstructions on M1 to M6 (see "Keep-out").
 * The SoC's bumps must match the feed points of "Supply", and its monitor the keep-out.

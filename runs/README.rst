@@ -1062,3 +1062,23 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - -
      - -
      - ``r106_relayout.rst``
+   * - r120
+     - slice
+     - ``d1d17e4``
+     - whole sign-off of r112 on the current RTL files, with ``--record``: SIGNOFF PASS
+     - sign-off +53.0
+     - sign-off +11.7
+     - -
+     - -
+     - -
+     - ``r120_write_entries.rst``
+   * - r121
+     - top
+     - ``d1d17e4``
+     - write data through two entries; insertion 554.6 ps, clock targets 11 of 11
+     - flat +11.7 / 0
+     - flat +8.0
+     - -
+     - 0
+     - -
+     - ``r120_write_entries.rst``
