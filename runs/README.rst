@@ -1082,3 +1082,33 @@ without SRAMs. A dash means the figure does not exist at that stage. Runs with a
      - 0
      - -
      - ``r120_write_entries.rst``
+   * - r122
+     - top
+     - ``8882bc1``
+     - whole sign-off of r121 with ``--record``: SIGNOFF PASS
+     - sign-off +22.8
+     - sign-off +10.1
+     - -
+     - -
+     - -
+     - ``r120_write_entries.rst``
+   * - r123
+     - slice
+     - ``8882bc1``
+     - ``--release``: SIGNOFF PASS, 29 passed
+     - sign-off +53.0
+     - sign-off +11.7
+     - -
+     - -
+     - -
+     - ``r120_write_entries.rst``
+   * - r124
+     - top
+     - ``8882bc1``
+     - ``--release``: SIGNOFF PASS, 30 passed
+     - sign-off +22.8
+     - sign-off +10.1
+     - -
+     - -
+     - -
+     - ``r120_write_entries.rst``

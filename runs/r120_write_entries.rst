@@ -47,6 +47,9 @@ The slice's netlist is unchanged: synthesis of the slice wrote the same netlist,
    * - r123
      - ``signoff run signoff/fpb_slice.toml --release``, in its own folder (36 minutes at ``-j 4``)
      - ``SIGNOFF PASS fpb_slice: 29 passed``, every figure equal to r120's record
+   * - r124
+     - ``signoff run signoff/fpb_top.toml --release``, in the default folder (about 110 minutes at ``-j 8``)
+     - ``SIGNOFF PASS fpb_top: 30 passed``, ``record`` 17 of 17 (every figure equal to r122's)
 
 Sign-off's report of r122, in part:
 
@@ -97,5 +100,6 @@ AXI read inputs into the arbiter. The insertion delay fell from 597.5 to 554.6 p
 is gone, and the slice clock pins are reached 30 ps earlier (293.5 against 324.3 ps) with the same trunk and H-tree,
 which was not traced further.
 
-Not run: ``make signoff`` as a whole from a clean checkout with the files of this commit, and ``drc`` with further
-seeds.
+``make handoff HANDOFF_RUN=r121`` then built the hand-off views of both levels and read them back (manifests at commit
+``0ae0ad0``, clean). Not run: ``make signoff`` as a whole from a clean checkout with these files, and ``drc`` with
+further seeds.
