@@ -1,5 +1,5 @@
 r120 to r124: write data through two entries, and sign-off of both levels
-=======================================================================
+=========================================================================
 
 The top of r118 missed the insertion-delay target at SS by 2.5 ps (597.5 ps against 595). The write data registers of
 ``axi_wr`` loaded on ``m_axi_wready``, which reached all 256 of them through a buffer tree to their load enable, and
